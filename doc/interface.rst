@@ -425,5 +425,5 @@ Only IRQ_ENABLE is written by both. Every trap redirect clears it, and
 software sets it again after reading the trap record. Where a software write
 and a trap clear fall in the same ``clk_core`` cycle, the clear wins. The
 trap record and the counters are written by hardware alone. A trap record
-is written in the cycle of the recovery decision, so a read that follows
-the redirect returns the new record.
+is complete in the cycle of the redirect, so a read issued after the
+redirect returns the new record.
