@@ -46,8 +46,12 @@ A transfer on a valid/ready interface happens in a cycle in which both are
 high at the rising clock edge. Ports marked valid-only have no ready and are
 accepted in every cycle in which the unit is out of reset. Every output is
 driven straight from a flop. Every output valid is a one-cycle pulse for each
-event, and the data outputs that belong to it are meaningful only while it is
-high.
+event. The data outputs that belong to a valid change only with its pulse and
+hold their values until the next one. A core reset sets every ``rn_`` and
+``fr_`` output to 0, except ``rn_restore_map``, which is not reset and holds
+its value. An ``hclk`` reset sets ``ahb_hreadyout`` to 1, ``ahb_hresp`` to 0
+and ``ahb_hrdata`` to 0; ``ahb_hrdata`` then holds the data of the last read
+until the next read completes.
 
 2 Ports
 =======
