@@ -1,0 +1,19 @@
+// ============================================================================
+//  clock_gate.sv                  kit clock gate wrapper
+// ============================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
