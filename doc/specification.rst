@@ -1,0 +1,706 @@
+.. ============================================================================
+..  specification.rst              commit unit design specification
+.. ============================================================================
+
+=============================
+Commit unit: specification
+=============================
+
+1 Design
+========
+
+``cmt`` is the exception and interrupt commit unit of one SMT2 server core.
+It holds the reorder status of both threads, retires up to four entries per
+cycle from one thread's head, tracks the oldest fault of each thread and
+stores rename-map snapshots. On a fault, an interrupt or a serializing entry
+it flushes the thread, returns a saved map to rename and redirects fetch. A
+32-bit AHB-Lite slave on the fabric clock gives software the vector bases,
+interrupt masks and status. As in the 56-entry instruction reorder buffer of
+"The HP PA-8000 RISC CPU" (IEEE Micro, 1997, section "Key hardware
+features"), the reorder status is the central control of the core's
+retirement.
+
+The block is implemented flat as one level, with top module ``cmt``. At
+about 48,000 instances and eight SRAM macros one level fits the tools, and
+it keeps the recovery loop and the rename edge, the two critical structures,
+in one timing graph. The kit is ASAP7. LVT is the base cell flavour, SLVT is
+capped (section 9.4) and RVT is free for leakage recovery. Ports, registers, parameters and the behaviour seen at the ports
+are specified in ``doc/interface.rst``, and this document does not repeat
+them.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Both are defined on their
+ports, in both modes, under the names in the table below.
+
+============ ============ =========== ============ ===================
+Clock        Port         func period shift period Uncertainty (setup)
+============ ============ =========== ============ ===================
+clk_core     ``clk_core`` 1.111 ns    10 ns        33 ps
+hclk         ``hclk``     2.5 ns      10 ns        75 ps
+============ ============ =========== ============ ===================
+
+Hold uncertainty is 8 ps on both clocks. There are no generated or divided
+clocks. Clock gates are the only cells on the clock paths apart from the
+tree (section 8).
+
+2.2 Modes and corners
+---------------------
+
+The block has a functional mode and a scan shift mode. The constants that
+each mode holds by case analysis are given in the table below.
+
+====== ============= =========== ============ =================================
+Mode   ``test_mode`` ``scan_en`` Clocks       Resets
+====== ============= =========== ============ =================================
+func   0             0           as in 2.1    ``rst_core_n`` and ``hresetn`` free
+shift  1             1           both 100 MHz both held at 1 (inactive)
+====== ============= =========== ============ =================================
+
+Sign-off times the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF,
+0.77 V) in both modes. ASAP7 has one set of extraction rules, so both corners
+use the same parasitics. Derates are 5% early and late on cells and nets,
+and 10% on the SRAMs, whose views are typical only. Power and static drop
+are taken at the typical corner (TT, 0.70 V).
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset. ``rst_core_n`` is asynchronous. It
+enters a reset synchronizer (``reset_sync``) that asserts asynchronously and
+releases after two ``clk_core`` edges, and dispatch ready rises only after
+that release, so no transfer is taken while the core logic is in reset. In
+``test_mode`` the port bypasses the synchronizer. ``hresetn`` is released
+synchronously to ``hclk`` by the fabric, as AHB requires, so the ``hclk``
+domain takes it directly as its synchronous reset. A synchronizer on it
+would hold the slave in reset for two cycles in which the master may already
+start a transfer. The functional flops take their reset synchronously,
+because no ASAP7 scan flop has an asynchronous clear. Only the reset
+synchronizer flops have one, and they are the only flops outside the scan
+chains.
+
+A core reset alone empties both threads, drops the output valids, holds
+dispatch ready low and resets the core registers. The ``hclk`` side stays
+alive and answers register accesses with an ERROR response, told of the
+reset by a synchronized copy of the core reset. An ``hclk`` reset alone
+returns the AHB slave to idle and abandons any access in flight. The core
+registers, the vector bases and masks included, keep their values, and the
+core side goes on retiring. The port-level outcome of each case, including
+an access in flight, is given in ``doc/interface.rst``, section 4.3.
+
+2.4 Clock crossing
+------------------
+
+Register accesses cross between the domains through ``cdc_handshake``. It
+is one request and acknowledge handshake with a four-phase level protocol
+and two-flop synchronizers (``sync_2ff``) on the request and the
+acknowledge. The address and write data are held stable in the ``hclk``
+domain, and the read data in the ``clk_core`` domain, while the level is
+high, so the crossing is qualified by the synchronized request or
+acknowledge. Only the request, the acknowledge and their synchronizers are
+reset. The held address, write data and read data have no reset, so a reset
+of one side never changes a value that the other side may be sampling. A
+side leaving reset first waits for the other side's level to be low, so a
+reset of either side leaves no stale acknowledge and repeats no access.
+
+The receiving side captures held data no earlier than two of its clock
+periods after the level leaves the sending flop, because the level must
+first pass both synchronizer flops. Each crossing path is bounded by a
+maximum delay of one ``clk_core`` period, the shorter of the two (section
+9.3), so the data has settled well before it is captured.
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The RTL is divided into the units in the table below, one module per file.
+Sizes follow the parameter ``ROB_ENTRIES`` (section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Status array
+     - ``rob_status``
+     - Valid, done, fault, serialize and checkpoint bits of each entry, in
+       flops. Four allocation writes, six completion writes, the retire
+       clear and the thread flush in one cycle.
+   * - Allocation
+     - ``alloc_ctrl``
+     - Tail pointer and free count of each thread, registered dispatch
+       ready that counts the group in flight.
+   * - Retire scan
+     - ``retire_scan``
+     - Head pointer of each thread. Find-first from the head over the
+       thread's stop mask in one cycle, and a retire count of up to four.
+   * - Fault tracker
+     - ``fault_tracker``
+     - One per thread. Ages the six completions against the head and keeps
+       the oldest stop event with its cause and 48-bit address.
+   * - Payload store
+     - ``payload_store``
+     - Four 128x64 two-port SRAMs, one per retire slot, and the tagged head
+       payload copy of each thread.
+   * - Checkpoint store
+     - ``ckpt_store``
+     - Four 64x256 single-port SRAMs, two per thread.
+   * - Recovery
+     - ``recovery_ctrl``
+     - One decision per thread in each cycle. Sequences fault, serialize
+       and interrupt recovery and owns the single restore bus.
+   * - Interrupts
+     - ``irq_ctrl``
+     - Pending, mask and enable of each thread, line priority, request to
+       recovery.
+   * - Core registers
+     - ``csr_core``
+     - Vector bases, masks, trap record, retire and recovery counters, wide
+       register staging.
+   * - AHB slave
+     - ``ahb_slave``, ``cdc_handshake``
+     - AHB-Lite protocol on ``hclk`` with wait states during the crossing.
+   * - Wrappers
+     - ``sram_2p_128x64``, ``sram_sp_64x256``, ``clock_gate``,
+       ``sync_2ff``, ``reset_sync``
+     - Kit macros and cells behind the project's own ports.
+
+3.2 Dispatch and allocation
+---------------------------
+
+North inputs are captured in the dispatch or snapshot input flops
+before use. A group taken in cycle n is therefore allocated in cycle n+1,
+and ready must count the group still held in the input flops. Ready of
+thread ``t`` is set for the next cycle only if its free count, less the
+group held in the input flops, less four more when ready is already high,
+is at least four. Ready is computed from flops alone and leaves the block
+straight from a flop. It drops in the cycle in which a recovery of the
+thread is decided and stays low through the drain window, and a group of
+that thread captured in that window is discarded. The unit returns no entry
+numbers. It allocates exactly the sequence that rename numbers with its own
+tail counter.
+
+3.3 Retirement and recovery decisions
+-------------------------------------
+
+The retire turn alternates between the threads from cycle to cycle, and a
+thread with nothing to retire gives its turn to the other. The retiring
+thread retires up to four entries from its head. The count stops at the first
+entry that is not done, at the first stop (a faulting or serializing entry)
+and at a recovery decision. The find-first from the head over the 256-entry
+stop mask of one thread is done in one cycle.
+
+Independently of the retire turn, ``recovery_ctrl`` examines the head entry
+of each thread in each cycle and registers at most one decision for it, by
+the priority given in ``doc/interface.rst``, section 3.1. A decision stops
+that thread's retirement in the same cycle and freezes its head until the
+restore has gone out, so no entry is both retired and flushed. Because the
+check does not wait for the retire turn, a thread whose head faults is
+recovered even while the other thread retires at full rate.
+
+The recovery needs the payload (PC and checkpoint ID) of the frozen head.
+Each thread keeps a copy of its head payload tagged with the entry index.
+The copy is valid only from a read started after that entry's write, so it
+never carries the payload of an entry already retired or overwritten. The
+recovering thread has priority on the payload read port, and the checkpoint
+read starts only when the tag matches the frozen head. The wait is at most
+two cycles and falls only on a head that has just moved or has just been
+written, and it stays within the loop limit as counted.
+
+3.4 Recovery schedule
+---------------------
+
+The loop limit and the way it is counted are given in
+``doc/interface.rst``, section 3.3. The planned schedule for a fault at a
+head that has been in place for two cycles or more is given in the table
+below.
+
+===== =======================================================================
+Cycle Work
+===== =======================================================================
+0     faulting completion at the south ports, captured at the end of the cycle
+1     status bits and fault tracker updated
+2     stop seen at the head, recovery decision registered
+3     checkpoint SRAM address from the tagged head payload, trap vector add
+4     SRAM data through the thread mux into the restore output flops
+5     restore and redirect valid at the outputs
+===== =======================================================================
+
+The schedule leaves one cycle to the limit. A serialize recovery follows the
+same path from the cycle in which the done serializing entry is seen at the
+head, and an interrupt recovery from its decision. The single restore bus
+serves decisions in order, thread 0 first when both threads decide in one
+cycle, so a second recovery waits for the first restore.
+
+3.5 Snapshots
+-------------
+
+A snapshot stays live until the next checkpointed entry of its thread
+retires, because the entries between two checkpoints name the older
+snapshot. Retiring a checkpointed entry therefore releases the previous
+snapshot of that thread, and the release count goes out with the retire
+count. A snapshot write and a restore read of the same thread in one cycle
+meet on a single-port SRAM. The read wins and the write is dropped, since
+it belongs to the path being flushed. A dispatch group holds at most one
+checkpointed entry, because only one snapshot write per cycle fits the
+single-port SRAMs.
+
+4 Memories
+==========
+
+The eight macros are the kit's abstract SRAMs, listed in the table below.
+The power figures are given estimates from the abstract models.
+
+=========== ===== ====================== ================ ======================== ==========
+Use         Count Kit macro              Size             Ports                    Power
+=========== ===== ====================== ================ ======================== ==========
+Payload     4     ``fakeregfile_128x64`` 8.36 x 33.6 um   1R1W, pins on left edge  1.5 mW each
+Checkpoints 4     ``fakeram7_64x256``    33.25 x 46.8 um  1RW, pins on left edge   3 mW each
+=========== ===== ====================== ================ ======================== ==========
+
+Entry ``e`` of the reorder buffer (``e = t x ENTRIES + i`` for index ``i``
+of thread ``t``) lives in payload SRAM ``e mod 4`` at word ``e / 4``. Four
+consecutive entries of a thread therefore always fall in four different
+SRAMs, so a dispatch group is written in one cycle, one entry in each SRAM.
+Each payload word holds the 64-bit dispatch payload. A 512-bit snapshot is one word in each of its
+thread's two checkpoint SRAMs, and the word address is the checkpoint ID.
+The pair of SRAMs that holds map bits 0 to 255 of both threads is called
+pair A, and the pair for bits 256 to 511 pair B.
+
+The timing views of both macros are typical only, with 218 ps from clock to
+output and 50 ps of setup and hold. Figures that rest on them are
+estimates. That includes the slack of SRAM paths and the restore path of cycle
+4 above, which leaves about 830 ps after the access for the thread mux and
+the wire to the output flops. The kit ships no usable behavioural model for
+either macro, so the project writes its own. Both models return X on a read
+of a word that is written in the same cycle.
+
+5 Size
+======
+
+The first estimate of 48,000 instances (placed cells without fill, taps or
+decap) is broken down in the table below. It is uncertain by a factor of
+about 1.5 until the first synthesis.
+
+=========================================================== =========
+Part                                                        Instances
+=========================================================== =========
+flops with their scan muxes                                 6,000
+status update and completion decode                         15,000
+find-first and age compare                                  4,000
+other logic with the repair, clock tree and hold buffers    23,000
+total                                                       48,000
+=========================================================== =========
+
+``ROB_ENTRIES`` may be set from 384 to 512 in steps of 8. A step of 8 keeps
+the entries of each thread a multiple of 4, so the payload interleave of
+section 4 holds across the wrap, and 256 entries per thread keep the index
+at 8 bits. Retirement stays at four per cycle at any setting. About 40
+instances scale with each entry, so the parameter moves the count by about
+11%. The first synthesis runs at 512 and at 384 entries to measure that
+slope, and ``ROB_ENTRIES`` is then set to come nearest 48,000 instances
+after placement. If 48,000 lies outside the parameter's reach, the planned
+size in this specification is corrected from the measurement. The design is
+neither padded nor cut. Both trial syntheses are recorded in
+``runs/synth-trial.rst``, and the cell count and cell area stated here are
+fixed from the measurement at RTL freeze.
+
+The locked sign-off figure ``cells`` (96,000) bounds the synthesized
+netlist, which may reach 1.5 times that figure.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with its long side north, sized at 50%
+utilization (standard cells, taps and macros over the core). About 6,500
+um2 of cells and 7,350 um2 of macros give a core of 27,700 um2, which at
+3:2 is 204 x 136 um. The final core size is fixed from the measured cell
+area at RTL freeze.
+
+6.2 Macros and channels
+-----------------------
+
+The checkpoint SRAMs sit in a row along the north edge as two facing pairs,
+pair A to the west of pair B. Within each pair one SRAM is mirrored, so both
+pin edges face a 20 um channel between them. The snapshot input flops, the
+thread mux and the restore output flops of that pair's 256 bits sit in the
+channel, under their north pins. The payload SRAMs sit at the west edge
+below the checkpoint row, in two columns of two, all mirrored so their pins
+face east toward the core logic. A channel between the columns holds
+the logic of the west column. The payload SRAMs are close to the redirect
+outputs, the dispatch input flops and the retire scan. The status array
+fills the centre, thread 0 west of thread 1, with the completion input
+flops and fault trackers between it and the south edge. The AHB slave, the
+crossing and the core registers sit at the east edge.
+
+The placement of each macro is given in the table below. A mirrored SRAM
+is flipped about its vertical axis, so its pins lie on its east edge.
+
+================= ============================= ======================================
+Macros            Place                         Orientation
+================= ============================= ======================================
+checkpoint pair A north edge, west half         west SRAM mirrored, east SRAM as drawn
+checkpoint pair B north edge, east half         west SRAM mirrored, east SRAM as drawn
+payload           west edge, two columns of two all mirrored
+================= ============================= ======================================
+
+The macros keep a halo for the hold buffers on their pins, since the SRAM
+pins need about 50 ps of hold at each corner. The channels between macros
+are kept for their own logic by placement blockages.
+
+6.3 Pins and layers
+-------------------
+
+Pins are placed by edge as given in the table below. Horizontal edges take
+pins on the vertical layers and vertical edges on the horizontal ones.
+
+===== ================================================================== ===== ======
+Edge  Ports                                                              Pins  Layers
+===== ================================================================== ===== ======
+North ``rn_`` (dispatch, snapshot write, ready, retire, restore)         1,331 M5, M7
+South ``cp_``, ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``, 430   M5, M7
+      ``scan_in[14:0]``, ``scan_out[14:0]``
+West  ``fr_``, ``irq_``                                                  66    M4, M6
+East  ``ahb_``, ``hclk``, ``hresetn``, ``scan_in[15]``, ``scan_out[15]`` 90    M4, M6
+===== ================================================================== ===== ======
+
+On the north edge the dispatch and retire pins lie at the west end,
+nearest the payload SRAMs and the retire scan. The 512 snapshot and 512 restore map pins of each pair
+lie above that pair, and the snapshot and restore control pins between the
+pairs. The north edge carries about 6.5 pins per micrometre. Signals route
+on M1 to M7, and M7 is the top signal layer. The macros block M1 to M4, so
+north pins reach their channels over the macros on M5 to M7. Power uses M8
+and M9 and the rails on M1 and M2.
+
+7 Power grid
+============
+
+7.1 Structure
+-------------
+
+The grid has followpin rails on M1 and M2 and straps of both nets on M8
+and M9, 1.6 um wide. M8 runs parallel to the rails, so only the upright M9
+straps reach a row. Via stacks join each M9 strap to the rails of its net
+and to the M4 supply pins of the SRAMs it crosses. The M8 straps join the
+M9 straps into a mesh. The block's supply pins (``VDD``, ``VSS``) are its M9
+straps.
+
+M9 straps of both nets are placed from the floorplan over each checkpoint
+channel, over each gap between macros and over each payload SRAM column,
+and each macro is crossed by at least one strap of each net. Elsewhere the
+straps follow a regular pitch, bounded by the drop as derived below.
+
+7.2 Strap pitch
+---------------
+
+Sign-off judges the static drop at the typical corner, so the 2% limit is
+14 mV on each supply net. Drops across a hierarchy add, and the block takes half
+of the limit (7 mV), leaving the other half to the chip grid above its
+feed points (``doc/integration.rst``, section 5). The inputs to the bound
+are given in the table below.
+
+=================================== ============== ====================================
+Quantity                            Value          Basis
+=================================== ============== ====================================
+macro power                         18 mW          4 x 3 mW + 4 x 1.5 mW, estimate
+cell power                          15 mW          estimate, see below
+current in each supply net          47 mA          33 mW at 0.70 V
+cell area                           20,400 um2     core less macros
+cell current density                1.05 uA/um2    21.4 mA over the cell area
+current along one rail              0.57 uA/um     a rail of each net every 0.54 um
+rail resistance                     28 ohm/um      M1 and M2, 18 nm wide, in parallel
+=================================== ============== ====================================
+
+The cell power estimate counts about 8 mW in the clock tree and flops, 4 mW
+in logic and 1 mW of leakage at the typical corner, rounded up to 15 mW. It
+is replaced by the sign-off power of the workload run on the first routed
+layout.
+
+Of the block's 7 mV, 4 mV go to the rails between straps, 1 mV to the via
+stacks and 2 mV to the straps between feed points. A rail fed by two straps
+of its net at pitch ``p`` drops most at the midpoint::
+
+   drop = i r p^2 / 8 = 0.57 uA/um x 28 ohm/um x p^2 / 8 = 2.0 uV/um2 x p^2
+   p <= sqrt(4 mV / 2.0 uV/um2) = 45 um
+
+The regular M9 pitch is 40 um for each net, with the straps of the two nets
+20 um apart. The rails then drop 3.2 mV, which leaves room for cell power
+25% above the estimate. Along a strap at that pitch the load is 42 uA/um on
+0.25 ohm/um, which drops at most 2 mV with feed points no more than 39 um
+apart. The M8 straps use the same 40 um pitch.
+
+The SRAMs load the straps above them harder than cells do, about 92 uA/um
+along a checkpoint SRAM and 64 uA/um along a payload column. Each checkpoint
+SRAM therefore carries two straps of each net, and the two straps over each
+payload column are 3 um wide. No strap then drops more than about 10% above
+a regular one.
+
+8 Scan and clock gating
+=======================
+
+All flops are scan flops, except the reset synchronizer flops. The scan
+flops are swapped in after the floorplan, and sixteen chains are stitched by
+location after the first global placement. Chains 0 to 14 hold the
+``clk_core`` flops and chain 15 holds the ``hclk`` flops, so no chain
+crosses a clock domain and no lockup latch is needed. The ``clk_core``
+chains differ in length by at most one flop, about 390 flops each at the
+first estimate. No chain ends on the first stage of a synchronizer. The
+kit's scan flop has only an inverted output, so the shift simulation
+predicts each chain's output from its inversions.
+
+Clock gating uses the kit's integrated clock gate behind ``clock_gate``, on
+each register group of eight flops or more with a common enable. The test
+enable of the gates is tied to ``scan_en``, so all flops are clocked in
+shift. ``scan_en`` is distributed by a buffer tree.
+
+9 Timing
+========
+
+9.1 Port budgets in func
+------------------------
+
+Each port's external delay is given by its edge. The in-block time is the
+period less the external delay and the setup uncertainty. Budgets count
+from the mean clock arrival at the port registers. The func budgets are
+given in the table below, in picoseconds.
+
+===== =============================== ======== ====== ======== =========== ========
+Edge  Ports                           Clock    Period External Uncertainty In-block
+===== =============================== ======== ====== ======== =========== ========
+North ``rn_`` inputs                  clk_core 1111   722      33          356
+North ``rn_`` outputs                 clk_core 1111   722      33          356
+South ``cp_`` inputs                  clk_core 1111   555      33          523
+West  ``fr_`` outputs                 clk_core 1111   445      33          633
+West  ``irq_`` inputs                 clk_core 1111   390      33          688
+East  ``ahb_`` inputs, ``hresetn``    hclk     2500   1000     75          1425
+East  ``ahb_`` outputs                hclk     2500   1000     75          1425
+===== =============================== ======== ====== ======== =========== ========
+
+The north budget of 356 ps covers a clock-to-output and the wire from a
+channel flop to its pin. It does not cover an SRAM access followed by the
+thread mux and the wire across the die, so each north input is captured in
+a flop within a few cells of its pin and each output is driven straight
+from a flop. Completions, interrupt requests and AHB inputs are also
+registered before use. The minimum external delay is 0 on all ports. Inputs
+are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded with 4 fF.
+
+9.2 Port budgets in shift
+-------------------------
+
+In shift both clocks run at 10 ns. Scan ports have a budget of 40% of the
+shift period, and the functional ports keep their func share of the period.
+The shift budgets are given in the table below, in picoseconds.
+
+===== ===================================== ======== ====== ======== =========== ========
+Edge  Ports                                 Clock    Period External Uncertainty In-block
+===== ===================================== ======== ====== ======== =========== ========
+South ``scan_in[14:0]``, ``scan_out[14:0]`` clk_core 10000  4000     33          5967
+East  ``scan_in[15]``, ``scan_out[15]``     hclk     10000  4000     75          5925
+North ``rn_`` inputs and outputs (65%)      clk_core 10000  6500     33          3467
+South ``cp_`` inputs (50%)                  clk_core 10000  5000     33          4967
+West  ``fr_`` outputs (40%)                 clk_core 10000  4000     33          5967
+West  ``irq_`` inputs (35%)                 clk_core 10000  3500     33          6467
+East  ``ahb_`` inputs and outputs (40%)     hclk     10000  4000     75          5925
+===== ===================================== ======== ====== ======== =========== ========
+
+9.3 Exceptions
+--------------
+
+The timing exceptions of the block are listed in the table below with their
+reason. There are no false paths beyond these and no clock groups, because
+a clock group would remove the bound on the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Exception
+     - Modes
+     - Reason
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - both
+     - 0 in functional operation, 1 in scan shift
+   * - case analysis on ``rst_core_n`` and ``hresetn``
+     - shift
+     - resets are held inactive while the chains shift
+   * - maximum delay of 1.111 ns and no hold check between the clocks
+     - both
+     - crossing paths, qualified by the synchronized level (section 2.4)
+   * - maximum delay of 1.111 ns and no hold check from ``rst_core_n``
+     - func
+     - asynchronous input into the reset synchronizer
+
+The maximum delays ignore clock latency. 1.111 ns is the longest maximum
+delay that the sign-off limits allow.
+
+9.4 Threshold flavours
+----------------------
+
+SLVT cells are at most 25% of the instances of the final netlist (without
+fill, taps and decap), and LVT is unrestricted. Synthesis maps without SLVT
+cells, so only timing repair brings them in. The rename edge, the restore
+path and the recovery loop must close under this cap.
+
+10 Correlation targets
+======================
+
+10.1 Layer RC
+-------------
+
+The pre-extraction resistance and capacitance of each routing layer (M1 to
+M7) are derived from the extraction of this block, and the flow estimates
+with them from placement on. On the signed-off run the estimated
+capacitance and the estimated RC delay of the routed signal nets must lie
+within 5% of extraction, summed over all nets on each layer. The table of
+values and the comparison on that run are hand-off items.
+
+10.2 Setup margin by stage
+--------------------------
+
+Each stage from synthesis through global routing repairs setup to a margin
+held in the flow's settings. The target is that no endpoint that meets its
+margin at global routing fails setup after extraction. The margin of each
+stage is the worst loss of slack of any endpoint between that stage and
+extraction in the previous complete run. The values are fixed from the
+first routed run and kept with the flow's settings, and the comparison on
+the signed-off run is a hand-off item.
+
+11 Verification and sign-off
+============================
+
+11.1 Testbench
+--------------
+
+This specification, ``doc/interface.rst`` and the reference model
+(``model/cmt_model.sv``) come before the RTL. The self-checking testbench
+is written from them by someone other than the RTL's author. It compares
+the outputs with the model in each cycle, valid or not, and ends with
+``BENCH PASS``. Interface assertions in the testbench check the rename
+side's obligations, among them at most one checkpoint bit in a group. All
+runs together stay under 40 seconds. Each run is chosen by ``+test=NAME``,
+and the random run is made with ``+seed=1`` and ``+seed=2``. The runs are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Stimulus and checks
+   * - workload
+     - Rename offers a full group in each cycle, alternating threads, with
+       one checkpointed entry in each group and no fault, serialize or
+       interrupt. Prints ``FIGURE retired_per_kcycle N`` over the steady
+       window (at least 3,900) and gives the activity for power.
+   * - fault
+     - Faults at the head with the other thread retiring at full rate, on
+       both parities of the alternation. An early fault at head+4 behind
+       four done entries with a branch in the last older group. A snapshot
+       write in the cycle of the restore read. Prints
+       ``FIGURE recovery_cycles N``, the worst loop latency seen without
+       contention, which must stay within the loop limit.
+   * - serialize
+     - Serializing entries, one right after a branch group. The entry
+       retires alone and fetch restarts at its restart PC.
+   * - interrupt
+     - An interrupt swept from 4 cycles before to 4 cycles after each of
+       these: the thread's retire turn, a fault completion and a done
+       serializing entry at the head. An
+       interrupt pending at the first dispatch after a flush, swept over
+       four cycles. An interrupt raised in each cycle of a fault recovery.
+       Every entry is retired or flushed, never both, and the fault's trap
+       record survives.
+   * - dual
+     - Recoveries of both threads, in one cycle and overlapping, with the
+       rename model dispatching to a recovering thread until it samples
+       the restore. The first allocation after the drain equals the resume
+       entry and the new path retires.
+   * - fill
+     - One thread dispatching in each cycle with completions held back
+       from near full. The tail does not pass the head, and each completion
+       lands on the entry that rename numbered.
+   * - core_reset
+     - A core reset alone in mid-traffic, swept over ten phases of one
+       register access, with registers and responses held to the outcomes
+       that the model allows, and an access in the first cycle after it
+       ends.
+   * - bus_reset
+     - An ``hclk`` reset alone in mid-traffic, swept over ten phases of one
+       register access, with registers and responses held to the outcomes
+       that the model allows, and a NONSEQ write in the first cycle after
+       it ends, read back.
+   * - registers
+     - The register map and reset values. Wide registers written in halves
+       with a fault forced between them, read in halves across a trap and
+       across a carry. ERROR cases, and a software write to IRQ_ENABLE in
+       the cycle of a trap clear.
+   * - completions
+     - Completions to free entries, two ports on one entry, fault and
+       restart together, completions to a draining thread and to done
+       entries.
+   * - random
+     - Random traffic of all kinds against the model.
+
+The fill run is also made at 384 entries, outside the sign-off bench, which
+runs the design at its set size.
+
+11.2 Project checks
+-------------------
+
+The project's scripts measure what the sign-off command does not. They
+are given in the table below. Each fails when it cannot run.
+
+================================ =====================================================
+Check                            Passes when
+================================ =====================================================
+scan shift simulation            a pattern shifts through each chain unchanged
+four-state reset simulation      no control output is unknown after reset
+SLVT share                       within the cap of section 9.4
+floorplan and scan targets       utilization, keep-outs, pin sides, macro orientation,
+                                 chains and routing layers match sections 6 to 8
+layer RC correlation             within the target of section 10.1
+setup margin by stage            no endpoint meeting its margin fails (section 10.2)
+================================ =====================================================
+
+The block is one level, so no flat timing across a hierarchy is needed.
+
+11.3 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/cmt.toml`` with the locked limits in ``signoff/cmt.limits.toml``.
+It checks the testbench on the RTL and on the synthesized and final
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at both corners with extracted parasitics and the
+derates of section 2.2, port budgets and port skew, slew, capacitance and
+fanout, placement, routing, the power grid, static drop, DRC and LVS. The
+two bench figures are locked goals.
+
+Each landing runs ``signoff run --only lock,design,bench``, the flow
+through global placement with an equivalence check of its last netlist
+against the RTL, ``signoff run --early`` on the placed design, and the
+floorplan and scan check. ``make signoff`` rebuilds the block from a clean
+checkout to GDS and runs the command and the project checks. The block is
+signed off when one such run gives SIGNOFF PASS and the project checks pass.
+Until then each miss stands in ``signoff/pending`` with its figure.
+
+12 Risks
+========
+
+The rename edge has the least time inside the block and the most pins, and
+the restore buses run 512 bits from the checkpoint row to that edge. The
+find-first over 256 entries and the six completion writes are fixed at one
+cycle each, and the recovery loop at its limit, all under the SLVT cap.
+The cell count at 512 entries is uncertain by a factor of about 1.5 until
+the first synthesis.
