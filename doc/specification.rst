@@ -52,14 +52,15 @@ tree (section 8).
 ---------------------
 
 The block has a functional mode and a scan shift mode. The constants that
-each mode holds by case analysis are given in the table below.
+each mode holds by case analysis, and its clocks, are given in the table
+below.
 
-====== ============= =========== ============ =================================
-Mode   ``test_mode`` ``scan_en`` Clocks       Resets
-====== ============= =========== ============ =================================
-func   0             0           as in 2.1    ``rst_core_n`` and ``hresetn`` free
-shift  1             1           both 100 MHz both held at 1 (inactive)
-====== ============= =========== ============ =================================
+===== ============= =========== ============ =========================
+Mode  ``test_mode`` ``scan_en`` Clocks       Core reset
+===== ============= =========== ============ =========================
+func  0             0           as in 2.1    through the synchronizer
+shift 1             1           both 100 MHz bypasses the synchronizer
+===== ============= =========== ============ =========================
 
 Sign-off times the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF,
 0.77 V) in both modes. ASAP7 has one set of extraction rules, so both corners
@@ -472,20 +473,24 @@ shift. ``scan_en`` is distributed by a buffer tree.
 
 Each port's external delay is given by its edge. The in-block time is the
 period less the external delay and the setup uncertainty. Budgets count
-from the mean clock arrival at the port registers. The func budgets are
-given in the table below, in picoseconds.
+from the mean clock arrival at the port registers. The scan ports keep 40%
+of the period in func too, because a scan flop's scan input is timed
+whatever ``scan_en`` holds. The func budgets are given in the table below,
+in picoseconds.
 
-===== =============================== ======== ====== ======== =========== ========
-Edge  Ports                           Clock    Period External Uncertainty In-block
-===== =============================== ======== ====== ======== =========== ========
-North ``rn_`` inputs                  clk_core 1111   722      33          356
-North ``rn_`` outputs                 clk_core 1111   722      33          356
-South ``cp_`` inputs                  clk_core 1111   555      33          523
-West  ``fr_`` outputs                 clk_core 1111   445      33          633
-West  ``irq_`` inputs                 clk_core 1111   390      33          688
-East  ``ahb_`` inputs, ``hresetn``    hclk     2500   1000     75          1425
-East  ``ahb_`` outputs                hclk     2500   1000     75          1425
-===== =============================== ======== ====== ======== =========== ========
+===== ===================================== ======== ====== ======== =========== ========
+Edge  Ports                                 Clock    Period External Uncertainty In-block
+===== ===================================== ======== ====== ======== =========== ========
+North ``rn_`` inputs                        clk_core 1111   722      33          356
+North ``rn_`` outputs                       clk_core 1111   722      33          356
+South ``cp_`` inputs                        clk_core 1111   555      33          523
+West  ``fr_`` outputs                       clk_core 1111   445      33          633
+West  ``irq_`` inputs                       clk_core 1111   390      33          688
+East  ``ahb_`` inputs, ``hresetn``          hclk     2500   1000     75          1425
+East  ``ahb_`` outputs                      hclk     2500   1000     75          1425
+South ``scan_in[14:0]``, ``scan_out[14:0]`` clk_core 1111   444      33          634
+East  ``scan_in[15]``, ``scan_out[15]``     hclk     2500   1000     75          1425
+===== ===================================== ======== ====== ======== =========== ========
 
 The north budget of 356 ps covers a clock-to-output and the wire from a
 channel flop to its pin. It does not cover an SRAM access followed by the
@@ -498,27 +503,25 @@ are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded with 4 fF.
 9.2 Port budgets in shift
 -------------------------
 
-In shift both clocks run at 10 ns. Scan ports have a budget of 40% of the
-shift period, and the functional ports keep their func share of the period.
-The shift budgets are given in the table below, in picoseconds.
+In shift both clocks run at 10 ns, and every port has a budget of 40% of
+the shift period. The tester holds the functional ports during shift, so
+they take the scan ports' budget. The shift budgets are given in the table
+below, in picoseconds.
 
 ===== ===================================== ======== ====== ======== =========== ========
 Edge  Ports                                 Clock    Period External Uncertainty In-block
 ===== ===================================== ======== ====== ======== =========== ========
 South ``scan_in[14:0]``, ``scan_out[14:0]`` clk_core 10000  4000     33          5967
 East  ``scan_in[15]``, ``scan_out[15]``     hclk     10000  4000     75          5925
-North ``rn_`` inputs and outputs (65%)      clk_core 10000  6500     33          3467
-South ``cp_`` inputs (50%)                  clk_core 10000  5000     33          4967
-West  ``fr_`` outputs (40%)                 clk_core 10000  4000     33          5967
-West  ``irq_`` inputs (35%)                 clk_core 10000  3500     33          6467
-East  ``ahb_`` inputs and outputs (40%)     hclk     10000  4000     75          5925
+N S W ``rn_``, ``cp_``, ``fr_``, ``irq_``   clk_core 10000  4000     33          5967
+East  ``ahb_``, ``hresetn``                 hclk     10000  4000     75          5925
 ===== ===================================== ======== ====== ======== =========== ========
 
 9.3 Exceptions
 --------------
 
 The timing exceptions of the block are listed in the table below with their
-reason. There are no false paths beyond these and no clock groups, because
+reasons. There are no false paths beyond these and no clock groups, because
 a clock group would remove the bound on the crossing.
 
 .. list-table::
@@ -531,15 +534,13 @@ a clock group would remove the bound on the crossing.
    * - case analysis on ``test_mode`` and ``scan_en``
      - both
      - 0 in functional operation, 1 in scan shift
-   * - case analysis on ``rst_core_n`` and ``hresetn``
-     - shift
-     - resets are held inactive while the chains shift
    * - maximum delay of 1.111 ns and no hold check between the clocks
      - both
      - crossing paths, qualified by the synchronized level (section 2.4)
    * - maximum delay of 1.111 ns and no hold check from ``rst_core_n``
-     - func
-     - asynchronous input into the reset synchronizer
+     - both
+     - asynchronous input, into the reset synchronizer in func and
+       straight to the functional flops in shift
 
 The maximum delays ignore clock latency. 1.111 ns is the longest maximum
 delay that the sign-off limits allow.
