@@ -22,12 +22,12 @@ and timing budgets are in the specification (``doc/specification.rst``).
 
 The block has two parameters. They are listed in the table below.
 
-============== ========= ===========================================================
-Parameter      Default   Meaning
-============== ========= ===========================================================
-``ROB_ENTRIES`` 512      reorder entries of both threads, 384 to 512 in steps of 8
-``DRAIN``      8         cycles after a redirect in which the thread is drained
-============== ========= ===========================================================
+=============== ========= ===========================================================
+Parameter       Default   Meaning
+=============== ========= ===========================================================
+``ROB_ENTRIES`` 512       reorder entries of both threads, 384 to 512 in steps of 8
+``DRAIN``       8         cycles after a redirect in which the thread is drained
+=============== ========= ===========================================================
 
 Each thread owns ``ENTRIES = ROB_ENTRIES / 2`` entries, numbered 0 to
 ``ENTRIES - 1``. An entry is named on the ports by a thread bit and an 8-bit
