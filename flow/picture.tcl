@@ -1,0 +1,19 @@
+# ==============================================================================
+#  picture.tcl                     layout picture of the placed block
+# ==============================================================================
+
+source $::env(TECH_DIR)/tech.tcl
+read_lef $kit(TECH_LEF)
+foreach lef [concat $kit(CELL_LEFS) $kit(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells, macros, pins and the M9 straps only. Below about 900 pixels across
+# the cells are no longer drawn.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Rows/asap7sc7p5t false}
+save_image -width 900 {*}$options $::env(IMAGE_FILE)
