@@ -23,6 +23,88 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+#  Ports outside the locked budgets
+# ------------------------------------------------------------------------------
+
+# Clock roots
+[[timing.port]]
+name   = "clk_core"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "hclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Fabric reset, released synchronously and timed as an AHB input
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+driver   = "BUFx2_ASAP7_75t_L"
+
+# Asynchronous core reset and static test controls
+[[timing.port]]
+name   = "rst_core_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan chains, 40% of the period of the chain's clock in every mode
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4
+
+# Functional ports during shift, held by the tester, 40% of the period
+[[timing.port]]
+name       = "rn_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4
+
+[[timing.port]]
+name      = "cp_*"
+modes     = ["shift"]
+input_pct = [0, 40]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name       = "fr_*"
+modes      = ["shift"]
+output_pct = [0, 40]
+load_ff    = 4
+
+[[timing.port]]
+name      = "irq_*"
+modes     = ["shift"]
+input_pct = [0, 40]
+driver    = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name       = "ahb_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4
+
+[[timing.port]]
+name      = "hresetn"
+modes     = ["shift"]
+input_pct = [0, 40]
+driver    = "BUFx2_ASAP7_75t_L"
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 
