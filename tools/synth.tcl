@@ -1,0 +1,82 @@
+# ============================================================================
+#  synth.tcl                      gatesyn script for the cmt netlist
+# ============================================================================
+#
+# gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC RTL_FILES..
+
+if {[llength $argv] < 4} {
+    puts stderr "usage: gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC RTL_FILES.."
+    exit 2
+}
+set sources [lassign $argv tech_dir out_dir sdc_file]
+source [file join $tech_dir tech.tcl]
+file mkdir $out_dir
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+#  Libraries
+# ----------------------------------------------------------------------------
+
+# Slow corner, cells first, since the first library sets ps and fF
+read_liberty {*}$kit(LIBS_SS) {*}$kit(MACRO_LIBS)
+set_dont_use $kit(DONT_USE_SYNTH)
+
+# The reset synchronizer asserts asynchronously and is left out of the scan
+# chains, so it alone may take the kit's only flop with a clear. The check
+# after the build keeps every other register on a scan-capable flop.
+set reset_flop DFFASRHQNx1_ASAP7_75t_L
+unset_dont_use $reset_flop
+set_tie_cells -high $kit(TIE_HIGH) -low $kit(TIE_LOW)
+
+# Port budgets count from the registers' mean clock arrival (a reference
+# pin once the tree is built), so the tree adds no depth at the ports
+set_layout_estimate -figures {latency 0}
+
+read_lef $kit(TECH_LEF) {*}$kit(CELL_LEFS) {*}$kit(MACRO_LEFS)
+flow_source [file join $env(FLOW_HOME) platforms asap7 setRC.tcl]
+
+# ----------------------------------------------------------------------------
+#  Design and register rules
+# ----------------------------------------------------------------------------
+
+read_rtl -top cmt {*}$sources
+
+# Registers pair by name with the RTL, for the sign-off rtl check, and none
+# holds its complement, for the equivalence check
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+write_reference [file join $out_dir reference.v]
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gates of the RTL stay, also those that are always on
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} { set_dont_touch $clock_gates }
+
+# ----------------------------------------------------------------------------
+#  Build
+# ----------------------------------------------------------------------------
+
+synthesize -effort medium -stages [file join $out_dir stages]
+
+set stray {}
+foreach cell [get_cells -hierarchical -filter "ref_name == $reset_flop"] {
+    set name [get_full_name $cell]
+    if {![string match u_reset_sync* $name]} { lappend stray $name }
+}
+if {[llength $stray]} {
+    puts stderr "synth: flops without a scan twin outside the reset synchronizer: $stray"
+    exit 1
+}
+
+write_netlist [file join $out_dir cmt.v]
+write_register_record [file join $out_dir registers.tsv]
+
+report_results > [file join $out_dir results.txt]
+report_cell_usage -flat > [file join $out_dir cells.txt]
+report_estimate -path_count 4 > [file join $out_dir estimate.txt]
+report_checks -path_count 20 > [file join $out_dir paths.txt]
+report_results
