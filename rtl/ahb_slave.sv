@@ -38,6 +38,7 @@ module ahb_slave (
 
   logic [1:0]  state;
   logic        accept;
+  logic        mapped;
   logic        refused;
   logic        send;
   logic        free;
@@ -55,8 +56,14 @@ module ahb_slave (
   //  Address phase
   // ==========================================================================
 
-  assign accept  = (state == IDLE) && ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign refused = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00) || !core_ready;
+  assign accept = (state == IDLE) && ahb_hsel && ahb_hready && ahb_htrans[1];
+
+  // The register map is decoded here as well as in the core registers, so
+  // that an unmapped address is refused without a crossing.
+  assign mapped = ((ahb_haddr[11:8] == 4'd0) && (ahb_haddr[7:2] <= 6'h01))
+               || (((ahb_haddr[11:8] == 4'd1) || (ahb_haddr[11:8] == 4'd2)) && (ahb_haddr[7:2] <= 6'h0D));
+
+  assign refused = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00) || !mapped || !core_ready;
 
   clock_gate u_address_gate (
     .clk     (hclk),
