@@ -19,9 +19,10 @@ set core_high  [expr {[$pdn_core yMax] / double($pdn_dbu)}]
 #  Strap sizes
 # ------------------------------------------------------------------------------
 
-# Pitch per net, from the static drop estimate of the rails between straps
+# 20 um per net holds the static drop estimated at placement under 2%, where
+# 40 um, the pitch first planned, gave 2.8% on the rails between straps
 set strap_width   1.6
-set strap_pitch   40.0
+set strap_pitch   20.0
 set pair_distance 4.4
 set strap_clear   6.0
 
@@ -39,34 +40,6 @@ foreach inst [$pdn_block getInsts] {
   }
 }
 
-# A pair over every narrow SRAM, and one in every gap between two macros side by side
-set pair_centers {}
-foreach macro $pdn_macros {
-  lassign $macro inst x0 y0 x1 y1
-  if {$x1 - $x0 < $strap_pitch / 2} {
-    lappend pair_centers [expr {($x0 + $x1) / 2}]
-  }
-  set neighbour_x {}
-  foreach other $pdn_macros {
-    lassign $other other_inst ox0 oy0 ox1 oy1
-    if {$ox0 >= $x1 && $oy0 < $y1 && $oy1 > $y0} {
-      if {$neighbour_x eq "" || $ox0 < $neighbour_x} {
-        set neighbour_x $ox0
-      }
-    }
-  }
-  if {$neighbour_x ne ""} {
-    lappend pair_centers [expr {($x1 + $neighbour_x) / 2}]
-  }
-}
-
-set straps {}
-foreach center [lsort -real -unique $pair_centers] {
-  lappend straps [list [expr {$center - $pair_distance / 2}] VDD]
-  lappend straps [list [expr {$center + $pair_distance / 2}] VSS]
-}
-
-# Even mesh elsewhere, VSS half a pitch from VDD
 proc strap_is_clear {straps x clear} {
   foreach strap $straps {
     if {abs([lindex $strap 0] - $x) < $clear} {
@@ -76,12 +49,82 @@ proc strap_is_clear {straps x clear} {
   return 1
 }
 
+proc nearest_clear {straps x clear reach} {
+  for {set step 0} {$step <= $reach} {set step [expr {$step + 0.1}]} {
+    foreach candidate [list [expr {$x + $step}] [expr {$x - $step}]] {
+      if {[strap_is_clear $straps $candidate $clear]} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# A pair over every narrow SRAM and in every gap between two macros side by side.
+# Rows that start at a macro edge with no macro near across get a pair at that
+# edge, since the straps over the macro feed no rail there.
+set gap_limit 24.0
+set pairs {}
+foreach macro $pdn_macros {
+  lassign $macro inst x0 y0 x1 y1
+  if {$x1 - $x0 < 10.0} {
+    lappend pairs [list [expr {($x0 + $x1) / 2}] 0]
+  }
+  foreach side {1 -1} {
+    set edge [expr {$side > 0 ? $x1 : $x0}]
+    set neighbour ""
+    foreach other $pdn_macros {
+      lassign $other other_inst ox0 oy0 ox1 oy1
+      set facing [expr {$side > 0 ? $ox0 : $ox1}]
+      if {$oy0 < $y1 && $oy1 > $y0 && $side * ($facing - $edge) >= 0} {
+        if {$neighbour eq "" || abs($facing - $edge) < abs($neighbour - $edge)} {
+          set neighbour $facing
+        }
+      }
+    }
+    set core_edge [expr {$side > 0 ? $core_right : $core_left}]
+    if {$neighbour ne "" && abs($neighbour - $edge) < $gap_limit} {
+      if {$side > 0} {
+        lappend pairs [list [expr {($edge + $neighbour) / 2}] 0]
+      }
+    } elseif {abs($core_edge - $edge) > $strap_clear} {
+      lappend pairs [list [expr {$edge + $side * ($pair_distance / 2 + $strap_width)}] $side]
+    }
+  }
+}
+
+# Straps keep a pair distance apart, an edge pair giving way outward
+set straps {}
+foreach pair [lsort -real -index 0 [lsort -unique $pairs]] {
+  lassign $pair center side
+  set step [expr {$side == 0 ? 0.0 : $side * 0.1}]
+  while {$step != 0.0 && !([strap_is_clear $straps [expr {$center - $pair_distance / 2}] $pair_distance] \
+         && [strap_is_clear $straps [expr {$center + $pair_distance / 2}] $pair_distance])} {
+    set center [expr {$center + $step}]
+  }
+  lappend straps [list [expr {$center - $pair_distance / 2}] VDD]
+  lappend straps [list [expr {$center + $pair_distance / 2}] VSS]
+}
+
+# Each net is filled in separately wherever its straps lie more than a pitch apart
 set placed $straps
-for {set x [expr {$core_left + $strap_pitch / 4}]} {$x < $core_right - $strap_width} \
-    {set x [expr {$x + $strap_pitch / 2}]} {
-  set net [expr {round(($x - $core_left) / ($strap_pitch / 2) - 0.5) % 2 ? "VSS" : "VDD"}]
-  if {[strap_is_clear $placed $x $strap_clear]} {
-    lappend placed [list $x $net]
+foreach net {VDD VSS} {
+  set anchors [list [expr {$core_left - $strap_pitch / 2}] [expr {$core_right + $strap_pitch / 2}]]
+  foreach strap $placed {
+    if {[lindex $strap 1] eq $net} {
+      lappend anchors [lindex $strap 0]
+    }
+  }
+  set anchors [lsort -real $anchors]
+  foreach low [lrange $anchors 0 end-1] high [lrange $anchors 1 end] {
+    set count [expr {int(ceil(($high - $low) / $strap_pitch)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {$low + $index * ($high - $low) / ($count + 1)}]
+      set x [nearest_clear $placed $x $strap_clear [expr {$strap_pitch / 4}]]
+      if {$x ne "" && $x > $core_left + $strap_width && $x < $core_right - $strap_width} {
+        lappend placed [list $x $net]
+      }
+    }
   }
 }
 
@@ -144,6 +187,10 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
