@@ -361,13 +361,19 @@ A core reset empties both threads, drops every output valid, holds
 ``rn_disp_ready`` low, resets every core register to the value in the
 register map, and makes the slave answer ERROR. A read in flight when the
 core is reset returns ERROR, or OKAY with its value from before the reset.
-A write in flight lands whole or not at all. The slave answers ERROR until
-at most 2 ``clk_core`` and 3 ``hclk`` cycles after the core's internal
-reset ends, and OKAY from then on.
+A write in flight lands whole or not at all. The slave answers ERROR from at
+most 4 ``hclk`` cycles after ``rst_core_n`` falls until at most 4
+``clk_core`` and 4 ``hclk`` cycles after ``rst_core_n`` rises, and OKAY from
+then on. The ``hclk`` side learns of a core reset through a synchronized
+copy and confirms it back, so a short reset pulse is never missed.
 
 The crossing is a four-phase request and acknowledge handshake. A side
 leaving reset first waits for the other side's level to be low, so a reset
-of either side never leaves a stale acknowledge or repeats an access.
+of either side never leaves a stale acknowledge or repeats an access. The
+``hclk`` side also waits 7 ``hclk`` cycles after ``hresetn`` rises before its
+first request, which relies on ``clk_core`` running at least as fast as
+``hclk`` (true in both modes). A transfer taken in that time gets more wait
+states, not an error.
 
 5 Registers
 ===========
@@ -411,9 +417,10 @@ there is none. After reset STATUS reads 0.
 Registers of 48 bits (VBASE, TRAP_PC, TRAP_ADDR, RETIRED) are split in two
 halves, and are read and written low half first so that no access tears.
 
-- A write to VBASE_LO stores the data in a write staging register and
-  changes nothing else. A write to VBASE_HI of the same thread writes all
-  48 bits, the low half from the staging register.
+- A write to VBASE_LO of either thread stores the data in the write
+  staging register and changes nothing else. A write to VBASE_HI writes
+  all 48 bits of that thread's base, the low half from the staging
+  register.
 - A read of a ``_LO`` half captures the register's high half in a read
   staging register, tagged with that register. A read of the ``_HI`` half of
   the tagged register returns the captured value and clears the tag. A read
