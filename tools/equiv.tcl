@@ -63,23 +63,22 @@ file copy [file join $synth_dir stages] [file join $inputs stages]
 
 proc quoted {items} { return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]" }
 
-set job [list \
-    "input_paths:" \
-    "  - ['in/reference.v', 'in/reference.v.boxes']" \
-    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
-    "verilog_design1_top: 'cmt'" \
-    "verilog_design2_top: 'cmt'" \
-    "liberty_files: [quoted $libraries]" \
-    "mode: replace" \
-    "golden_x: free" \
-    "coarse_cells: true" \
-    "clock: ['clk_core', 'hclk']" \
-    "control_rule: off" \
-    "hints: ['in/stages']" \
-    "threads: $threads" \
-    "budget_wall_s: $wall" \
-    "report_json: 'report.json'" \
-    "log_file: 'equiv.log'"]
+set job {
+    "input_paths:"
+    "  - ['in/reference.v', 'in/reference.v.boxes']"
+    "  - ['in/netlist.v', 'in/reference.v.boxes']"
+    "verilog_design1_top: 'cmt'"
+    "verilog_design2_top: 'cmt'"
+    "mode: replace"
+    "golden_x: free"
+    "coarse_cells: true"
+    "clock: ['clk_core', 'hclk']"
+    "control_rule: off"
+    "hints: ['in/stages']"
+    "report_json: 'report.json'"
+    "log_file: 'equiv.log'"
+}
+lappend job "liberty_files: [quoted $libraries]" "threads: $threads" "budget_wall_s: $wall"
 if {$kind eq "placed"} {
     lappend job "constants: {scan_en: 0, test_mode: 0}"
     lappend job "ignored_cells: [quoted {TAPCELL* FILLER* DECAP*}]"

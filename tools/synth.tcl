@@ -52,6 +52,13 @@ write_reference [file join $out_dir reference.v]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis keeps one required time per pin, so the 1111 ps crossing bound
+# would also hold the hclk paths into a synchronizer or a held-data flop to
+# it. The crossings are cut here instead; they start and end at flops, and
+# layout and sign-off keep the bound.
+set_false_path -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -to [get_clocks hclk]
+
 # Clock gates of the RTL stay, also those that are always on
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
