@@ -45,7 +45,7 @@ def read_lef_sizes(list_file):
 
 def sections(text):
     found = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES) \d+ ;(.*?)^END \1", text, re.M | re.S):
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|REGIONS|GROUPS) \d+ ;(.*?)^END \1", text, re.M | re.S):
         found[match.group(1)] = match.group(2)
     return found
 
@@ -53,7 +53,8 @@ def sections(text):
 def read_def(path):
     with open(path) as stream:
         text = stream.read()
-    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": []}
+    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
+              "fences": {}, "groups": {}}
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if match:
         design["units"] = int(match.group(1))
@@ -80,6 +81,14 @@ def read_def(path):
         if match:
             kind = "soft" if "SOFT" in match.group(1) else ("partial" if "PARTIAL" in match.group(1) else "hard")
             design["blockages"].append((kind, tuple(int(value) for value in match.groups()[1:])))
+    for entry in parts.get("REGIONS", "").split(";"):
+        match = re.search(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ TYPE FENCE", entry, re.S)
+        if match:
+            design["fences"][match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+    for entry in parts.get("GROUPS", "").split(";"):
+        match = re.search(r"- (\S+)(.*?)\+ REGION (\S+)", entry, re.S)
+        if match:
+            design["groups"][match.group(3)] = len(match.group(2).split())
     return design
 
 
@@ -215,7 +224,25 @@ def check_keepouts(report, design, sizes):
                 missing.append(name)
     report.check(not missing, "soft halo on the pin edge of every macro for hold buffers"
                  + (f", missing at {' '.join(missing)}" if missing else ""))
-    report.check(len(partial) >= 3, f"{len(partial)} channel keep-outs (partial blockages)")
+
+    rams = macros_of(design, RAM)
+    ram_width = int(round(sizes[RAM][0] * units))
+    fenced = 0
+    for pair in (0, 2):
+        if len(rams) < pair + 2:
+            break
+        left = rams[pair][0] + ram_width
+        right = rams[pair + 1][0]
+        for name, (x0, y0, x1, y1) in design["fences"].items():
+            if left <= x0 and x1 <= right and y0 >= rams[pair][1] and design["groups"].get(name, 0) > 0:
+                fenced += 1
+                break
+    report.check(fenced == 2, f"{fenced} of 2 checkpoint channels fenced for their own logic")
+    files = macros_of(design, FILE)
+    file_width = int(round(sizes[FILE][0] * units))
+    capped = any(files and box[0] >= files[0][0] + file_width and box[2] <= max(item[0] for item in files)
+                 for box in partial)
+    report.check(capped, "payload channel capped by a partial blockage")
 
 
 EDGES = [

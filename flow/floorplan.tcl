@@ -204,14 +204,82 @@ foreach inst $macros {
   }
 }
 
-# Channels are capped so that their own logic and its hold buffers still fit
-set channel_density 40
-foreach x0 [list [expr {$a0_x + $ram_width + $ram_halo}] [expr {$b0_x + $ram_width + $ram_halo}]] \
-        x1 [list [expr {$a1_x - $ram_halo}] [expr {$b1_x - $ram_halo}]] {
-  create_blockage -region [list $x0 $row_y $x1 $core_y1] -max_density $channel_density
+# Each checkpoint channel is a fence for its own logic: the snapshot flops and
+# inverters that write the pair, and the thread muxes and restore flops behind
+# its read data
+proc channel_logic {pair} {
+  set members {}
+  foreach ram $pair {
+    foreach term [$ram getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin [[$term getMTerm] getName]
+      if {[string match wd_in* $pin]} {
+        for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+          set source ""
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+              set source [$driver getInst]
+            }
+          }
+          if {$source eq "" || [[$source getMaster] isBlock]} {
+            break
+          }
+          dict set members [$source getName] $source
+          if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+            break
+          }
+          set net [[$source findITerm A] getNet]
+        }
+      } elseif {[string match rd_out* $pin]} {
+        set frontier [list $net]
+        for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+          set next {}
+          foreach wire $frontier {
+            foreach load [$wire getITerms] {
+              set inst [$load getInst]
+              if {[$load isOutputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+              }
+              dict set members [$inst getName] $inst
+              if {[[$inst getMaster] isSequential]} {
+                continue
+              }
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
+              }
+            }
+          }
+          set frontier $next
+        }
+      }
+    }
+  }
+  return [dict values $members]
 }
+
+foreach pair_name {a b} first {0 2} x0 [list [expr {$a0_x + $ram_width + $ram_halo}] [expr {$b0_x + $ram_width + $ram_halo}]] \
+        x1 [list [expr {$a1_x - $ram_halo}] [expr {$b1_x - $ram_halo}]] {
+  set pair [list [lindex $checkpoint $first 0] [lindex $checkpoint [expr {$first + 1}] 0]]
+  set region [odb::dbRegion_create $block "checkpoint_channel_$pair_name"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($row_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region "checkpoint_logic_$pair_name"]
+  set members [channel_logic $pair]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "Channel $pair_name: [llength $members] cells fenced"
+}
+
+# The payload channel is capped so that the logic of both columns still fits
 create_blockage -region [list [expr {[lindex $column_x 0] + $file_width + $file_halo}] $lower_y \
-  [lindex $column_x 1] [expr {$upper_y + $file_height}]] -max_density $channel_density
+  [lindex $column_x 1] [expr {$upper_y + $file_height}]] -max_density 40
 
 # ------------------------------------------------------------------------------
 #  Pins by edge

@@ -9,10 +9,10 @@ foreach lef [concat $kit(CELL_LEFS) $kit(MACRO_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros, pins and the M9 straps only. Below about 900 pixels across
-# the cells are no longer drawn.
+# Cells, macros and pins only. Below about 900 pixels across the cells are no
+# longer drawn.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Rows/asap7sc7p5t false}

@@ -58,7 +58,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} \
   > $result/setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $result/electrical.rpt
 
@@ -68,8 +68,10 @@ proc unit_of {name} {
     regexp {^([a-z]+)_} $name -> name
     return "port $name"
   }
-  if {[regexp {^(u_[^.]+)\.} $inst -> unit]} {
-    return $unit
+  foreach part [split $inst .] {
+    if {[string match u_* $part]} {
+      return $part
+    }
   }
   return top
 }

@@ -252,14 +252,17 @@ proc scan_stitch_chains {core_chains chain_file} {
   }
   set members(clk_core) {}
   set members(hclk) {}
+  set first_stages 0
   foreach inst $flops {
     set name [$inst getName]
     if {![info exists members($domain($name))]} {
       error "$name is clocked by $domain($name)"
     }
     set first_stage($name) [scan_first_stage $inst domain]
+    incr first_stages $first_stage($name)
     lappend members($domain($name)) [concat [list $name] [scan_center $inst]]
   }
+  puts "Scan: $first_stages flops fed from the other clock kept off chain ends"
 
   # stripes of equal count from west to east, one to each core chain
   set count [llength $members(clk_core)]
