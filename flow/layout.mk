@@ -62,6 +62,8 @@ $(STAMPS)/place.sum: FORCE | $(FLOORPLAN_DIR)/cmt.odb
 
 $(PLACE_DIR)/cmt.odb $(PLACED_DEF) $(PLACED_NETLIST) $(PLACE_DIR)/chains.txt &: $(STAMPS)/place.sum
 	$(call layout_run,flow/place.tcl,$(PLACE_DIR),FLOORPLAN_DB=$(CURDIR)/$(FLOORPLAN_DIR)/cmt.odb)
+	@! grep -E 'WARNING STA-[0-9]+\].* not found' $(PLACE_DIR)/place.log \
+	    || { echo "place: a constraint names an object that does not exist"; exit 1; }
 
 place: $(PLACE_DIR)/cmt.odb
 

@@ -12,15 +12,14 @@ set pdn_dbu   [$pdn_block getDbUnitsPerMicron]
 set pdn_core  [$pdn_block getCoreArea]
 set core_left  [expr {[$pdn_core xMin] / double($pdn_dbu)}]
 set core_right [expr {[$pdn_core xMax] / double($pdn_dbu)}]
-set core_low   [expr {[$pdn_core yMin] / double($pdn_dbu)}]
-set core_high  [expr {[$pdn_core yMax] / double($pdn_dbu)}]
 
 # ------------------------------------------------------------------------------
 #  Strap sizes
 # ------------------------------------------------------------------------------
 
 # 20 um per net holds the static drop estimated at placement under 2%, where
-# 40 um, the pitch first planned, gave 2.8% on the rails between straps
+# 40 um, the pitch first planned, gave 2.8% on the rails between straps.
+# The grid generator drops a strap less than 4.4 um from its neighbour.
 set strap_width   1.6
 set strap_pitch   20.0
 set pair_distance 4.4
@@ -166,10 +165,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 set far_pitch [expr {2 * ($core_right - $core_left)}]
 foreach strap [lsort -real -index 0 $placed] {
   lassign $strap x net
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $far_pitch -spacing 1.0 \
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $far_pitch \
     -offset [expr {$x - $core_left}] -number_of_straps 1 -nets $net
 }
 
+# Stacks take the 0.114 um cut pitch that M8 to M9 needs, which also clears
+# the V6 spacing that 0.078 um would keep
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 

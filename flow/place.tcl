@@ -15,7 +15,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $kit(DONT_USE)
 
-# The flow leaves the scan enable free so that its net gets a buffer tree
+# The scan enable is left free until the reports, so that its net gets a buffer tree
 unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -49,6 +49,16 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# New buffers need their supply pins, and every endpoint a constraint
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set_case_analysis 0 [get_ports scan_en]
+if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+  error "unconstrained endpoints or unclocked registers after placement"
+}
 
 # ------------------------------------------------------------------------------
 #  Reports
