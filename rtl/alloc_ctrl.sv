@@ -1,0 +1,157 @@
+// ============================================================================
+//  alloc_ctrl.sv                  dispatch input, tails, occupancy and ready
+// ============================================================================
+
+module alloc_ctrl #(
+  parameter int ROB_ENTRIES = 512
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // dispatch
+  input  logic [3:0]  rn_disp_valid,
+  input  logic        rn_disp_thread,
+  input  logic [3:0]  rn_disp_serialize,
+  input  logic [3:0]  rn_disp_ckpt,
+  output logic [1:0]  rn_disp_ready,
+
+  // recovery control
+  input  logic [1:0]  busy,
+  input  logic [1:0]  decide,
+  input  logic [1:0]  flush,
+  input  logic [15:0] resume,
+
+  // this cycle's retirement
+  input  logic [5:0]  retire_count,
+
+  // group written this cycle
+  output logic [3:0]  alloc_slots,
+  output logic        alloc_thread,
+  output logic [7:0]  alloc_tail,
+  output logic [3:0]  alloc_serialize,
+  output logic [3:0]  alloc_checkpoint,
+
+  // thread state
+  output logic [15:0] tail,
+  output logic [17:0] occupancy
+);
+
+  localparam int ENTRIES = ROB_ENTRIES / 2;
+
+  function automatic logic [7:0] index_add(input logic [7:0] index, input logic [2:0] amount);
+    logic [8:0] sum;
+    sum = {1'b0, index} + {6'b0, amount};
+    if (sum >= 9'(ENTRIES)) begin
+      sum = sum - 9'(ENTRIES);
+    end
+    index_add = sum[7:0];
+  endfunction
+
+  // ==========================================================================
+  //  Dispatch input flops
+  // ==========================================================================
+
+  logic [3:0] held_valid;
+  logic       held_thread;
+  logic [3:0] held_serialize;
+  logic [3:0] held_checkpoint;
+  logic [1:0] held_ready;
+
+  // The ready seen by rename at the capture edge is kept beside the group,
+  // so the take is decided without logic between the pins and the flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 4'd0;
+      held_ready <= 2'd0;
+    end else begin
+      held_valid <= rn_disp_valid;
+      held_ready <= rn_disp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_thread     <= rn_disp_thread;
+    held_serialize  <= rn_disp_serialize;
+    held_checkpoint <= rn_disp_ckpt;
+  end
+
+  // ==========================================================================
+  //  Group accepted this cycle
+  // ==========================================================================
+
+  logic       accept;
+  logic [2:0] group_size;
+
+  // a group captured while its thread recovers is discarded
+  assign accept           = held_valid[0] & held_ready[held_thread] & ~busy[held_thread];
+  assign alloc_slots      = held_valid & {4{accept}};
+  assign alloc_thread     = held_thread;
+  assign alloc_tail       = tail[8*held_thread +: 8];
+  assign alloc_serialize  = held_serialize;
+  assign alloc_checkpoint = held_checkpoint;
+  assign group_size       = 3'(held_valid[0]) + 3'(held_valid[1])
+                          + 3'(held_valid[2]) + 3'(held_valid[3]);
+
+  // ==========================================================================
+  //  Tail, occupancy and ready per thread
+  // ==========================================================================
+
+  for (genvar thread = 0; thread < 2; thread++) begin : g_thread
+    logic [7:0]  tail_q;
+    logic [8:0]  occupancy_q;
+    logic        ready_q;
+    logic [2:0]  added;
+    logic [8:0]  grown;
+    logic [8:0]  occupancy_next;
+    logic [2:0]  removed;
+    logic [10:0] committed;
+    logic        ready_next;
+
+    logic        growing;
+    logic [8:0]  with_group;
+    logic [44:0] kept_less;
+    logic [44:0] grown_less;
+
+    assign growing    = accept & (held_thread == 1'(thread));
+    assign added      = growing ? group_size : 3'd0;
+    assign removed    = retire_count[3*thread +: 3];
+    assign with_group = occupancy_q + {6'd0, group_size};
+    assign grown      = growing ? with_group : occupancy_q;
+
+    // every result is formed from flops, and the late retire count and the
+    // accept only select one
+    for (genvar amount = 0; amount <= 4; amount++) begin : g_less
+      assign kept_less[9*amount +: 9]  = occupancy_q - 9'(amount);
+      assign grown_less[9*amount +: 9] = with_group - 9'(amount);
+    end
+
+    assign occupancy_next = growing ? grown_less[9*removed +: 9] : kept_less[9*removed +: 9];
+
+    // Room for the group held now, a group that may be taken this cycle
+    // and one more group behind it.
+    assign committed  = {2'd0, grown} + (ready_q ? 11'd4 : 11'd0) + 11'd4;
+    assign ready_next = ~busy[thread] & ~decide[thread] & (committed <= 11'(ENTRIES));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_q      <= 8'd0;
+        occupancy_q <= 9'd0;
+        ready_q     <= 1'b0;
+      end else begin
+        ready_q <= ready_next;
+        if (flush[thread]) begin
+          tail_q      <= resume[8*thread +: 8];
+          occupancy_q <= 9'd0;
+        end else begin
+          tail_q      <= index_add(tail_q, added);
+          occupancy_q <= occupancy_next;
+        end
+      end
+    end
+
+    assign tail[8*thread +: 8]      = tail_q;
+    assign occupancy[9*thread +: 9] = occupancy_q;
+    assign rn_disp_ready[thread]    = ready_q;
+  end
+
+endmodule
