@@ -100,17 +100,16 @@ module alloc_ctrl #(
     logic [7:0]  tail_q;
     logic [8:0]  occupancy_q;
     logic        ready_q;
-    logic [2:0]  added;
-    logic [8:0]  grown;
-    logic [8:0]  occupancy_next;
-    logic [2:0]  removed;
-    logic [10:0] committed;
-    logic        ready_next;
-
     logic        growing;
+    logic [2:0]  added;
+    logic [2:0]  removed;
     logic [8:0]  with_group;
+    logic [8:0]  grown;
     logic [44:0] kept_less;
     logic [44:0] grown_less;
+    logic [8:0]  occupancy_next;
+    logic [10:0] committed;
+    logic        ready_next;
 
     assign growing    = accept & (held_thread == 1'(thread));
     assign added      = growing ? group_size : 3'd0;
@@ -118,8 +117,8 @@ module alloc_ctrl #(
     assign with_group = occupancy_q + {6'd0, group_size};
     assign grown      = growing ? with_group : occupancy_q;
 
-    // every result is formed from flops, and the late retire count and the
-    // accept only select one
+    // Every result is formed from flops, so the late retire count and the
+    // accept only select one.
     for (genvar amount = 0; amount <= 4; amount++) begin : g_less
       assign kept_less[9*amount +: 9]  = occupancy_q - 9'(amount);
       assign grown_less[9*amount +: 9] = with_group - 9'(amount);

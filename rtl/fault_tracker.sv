@@ -66,9 +66,9 @@ module fault_tracker #(
 
   // An entry's age is judged against the head without a subtraction: an
   // index below the head has wrapped and is younger than one at or above it.
-  logic [5:0] wrapped;
-  logic [5:0] candidate;
-  logic [5:0] stop_event;
+  logic [5:0]  wrapped;
+  logic [5:0]  candidate;
+  logic [5:0]  stop_event;
   logic [11:0] rank;
 
   for (genvar port = 0; port < 6; port++) begin : g_port
@@ -77,12 +77,12 @@ module fault_tracker #(
     logic       on_tracked;
     logic       older_than_tracked;
 
+    logic       outside;
+
     assign index         = completion_index[8*port +: 8];
     assign wrapped[port] = index < head;
 
-    // indices beyond the last entry exist only below 256 entries a thread
-    logic outside;
-
+    // an index past the thread's last entry is never allocated
     if (ENTRIES < 256) begin : g_partial
       assign outside = index >= 8'(ENTRIES);
     end else begin : g_whole

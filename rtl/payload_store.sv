@@ -68,11 +68,11 @@ module payload_store #(
   //  Read requests
   // ==========================================================================
 
-  logic [1:0] need;
-  logic [1:0] read;
-  logic       conflict;
-  logic       prefer_first;
-  logic       alternate_q;
+  logic [1:0]  need;
+  logic [1:0]  read;
+  logic        conflict;
+  logic        prefer_first;
+  logic        alternate_q;
   logic [1:0]  read_pending;
   logic [15:0] read_head;
 
@@ -80,13 +80,13 @@ module payload_store #(
     logic [7:0] head_index;
     logic       in_flight;
 
-    assign head_index = head[8*thread +: 8];
-    assign in_flight  = read_pending[thread] & (read_head[8*thread +: 8] == head_index);
+    assign head_index   = head[8*thread +: 8];
+    assign in_flight    = read_pending[thread] & (read_head[8*thread +: 8] == head_index);
     assign need[thread] = (occupancy[9*thread +: 9] != 9'd0) & ~copy_match[thread] & ~in_flight;
   end
 
-  // Both heads in one bank: a recovering thread goes first, else the
-  // threads take turns.
+  // Where both heads need one bank, a recovering thread goes first, and
+  // otherwise the threads take turns.
   assign conflict     = &need & (head[1:0] == head[9:8]);
   assign prefer_first = (waiting[0] != waiting[1]) ? waiting[0] : ~alternate_q;
   assign read[0]      = need[0] & (~conflict | prefer_first);
@@ -221,10 +221,10 @@ module payload_store #(
       read_head_q <= head[8*thread +: 8];
     end
 
-    assign read_pending[thread]      = read_pending_q;
-    assign read_head[8*thread +: 8]  = read_head_q;
+    assign read_pending[thread]     = read_pending_q;
+    assign read_head[8*thread +: 8] = read_head_q;
 
-    assign copy_match[thread]          = copy_valid_q & (copy_tag_q == head[8*thread +: 8]);
+    assign copy_match[thread]            = copy_valid_q & (copy_tag_q == head[8*thread +: 8]);
     assign copy_payload[64*thread +: 64] = copy_data_q;
   end
 

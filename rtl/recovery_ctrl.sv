@@ -212,7 +212,10 @@ module recovery_ctrl #(
     end
 
     always_ff @(posedge clk) begin
-      if (decide[thread]) begin
+      if (!rst_n) begin
+        kind_q[2*thread +: 2] <= KIND_FAULT;
+        line_q[3*thread +: 3] <= 3'd0;
+      end else if (decide[thread]) begin
         kind_q[2*thread +: 2] <= decide_fault[thread]     ? KIND_FAULT :
                                  decide_serialize[thread] ? KIND_SERIALIZE : KIND_INTERRUPT;
         line_q[3*thread +: 3] <= irq_line[3*thread +: 3];

@@ -84,7 +84,7 @@ module retire_scan #(
       group_any[part]          = group_result[4];
       group_first[4*part +: 4] = group_result[3:0];
     end
-    top    = lowest_of_16(group_any);
+    top       = lowest_of_16(group_any);
     first_bit = 4'd0;
     for (int part = 0; part < 16; part++) begin
       first_bit = first_bit | ({4{top[3:0] == 4'(part)}} & group_first[4*part +: 4]);
@@ -176,6 +176,11 @@ module retire_scan #(
         end
       end
 
+      // the last bank always reads the head's own row
+      if (bank == 3) begin : g_head_row
+        assign row_this = select_q;
+      end
+
       // the same row in binary, for matching completions against the window
       logic [5:0] row_q;
       logic [5:0] row_after;
@@ -224,9 +229,6 @@ module retire_scan #(
         assign retire_clear[BASE + 4*row + bank] = bank_clear[bank] & select_q[row];
       end
     end
-
-    // the last bank always reads the head's own row
-    assign row_this = g_bank[3].select_q;
 
     // window in age order
     for (genvar position = 0; position < 4; position++) begin : g_window
@@ -288,23 +290,22 @@ module retire_scan #(
 
     assign head_q[8*thread +: 8] = head_index_q;
 
-    // stop search: at or above the head, and from entry 0
-    logic [255:0] stop_all;
-    logic [255:0] stop_upper;
-    logic [8:0]   first_upper;
-    logic [8:0]   first_any;
-    logic [7:0]   first_index;
-    logic [8:0]   distance;
+    // ------------------------------------------------------------------------
+    //  Stop search, at or above the head and from entry 0
+    // ------------------------------------------------------------------------
 
-    // at or above the head: a later row, or the head's row from its bank on
-    logic [ROWS-1:0] row_above;
-    logic [3:0]      bank_from_head;
-
-    // Rows past the head's row, kept in flops. The head's row advances when
-    // the entry of the last bank retires, and the mask shifts by one row.
+    logic [255:0]    stop_all;
+    logic [255:0]    stop_upper;
+    logic [8:0]      first_upper;
+    logic [8:0]      first_any;
+    logic [7:0]      first_index;
+    logic [8:0]      distance;
     logic [ROWS-1:0] row_above_q;
     logic [ROWS-1:0] resume_above;
+    logic [3:0]      bank_from_head;
 
+    // Rows past the head's row are kept in flops. The head's row advances
+    // when the entry of the last bank retires, and the mask moves one row.
     assign resume_above[0] = 1'b0;
 
     for (genvar row = 1; row < ROWS; row++) begin : g_above
@@ -321,8 +322,6 @@ module retire_scan #(
       end
     end
 
-    assign row_above = row_above_q;
-
     assign bank_from_head[0] = low == 2'd0;
     assign bank_from_head[1] = low <= 2'd1;
     assign bank_from_head[2] = low <= 2'd2;
@@ -334,7 +333,7 @@ module retire_scan #(
       for (int entry = 0; entry < ENTRIES; entry++) begin
         stop_all[entry]   = stop[BASE + entry];
         stop_upper[entry] = stop[BASE + entry]
-                          & (row_above[entry / 4] | (row_this[entry / 4] & bank_from_head[entry % 4]));
+                          & (row_above_q[entry / 4] | (row_this[entry / 4] & bank_from_head[entry % 4]));
       end
     end
 
@@ -401,8 +400,8 @@ module retire_scan #(
   logic [2:0] count_out;
   logic [2:0] release_count;
 
-  // A done serializing entry retires alone ahead of the turn; both threads
-  // are granted one after the other.
+  // A done serializing entry retires alone ahead of the turn. Two such
+  // entries are granted in two cycles, thread 0 first.
   assign forced          = |serialize_retire;
   assign forced_thread   = ~serialize_retire[0];
   assign serialize_grant = {serialize_retire[1] & ~serialize_retire[0], serialize_retire[0]};
