@@ -26,7 +26,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# Channel caps steer global placement only: the checker refuses the fixed taps under them
+# The payload channel cap steers global placement only, since the placement
+# checker refuses the fixed taps under it
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
