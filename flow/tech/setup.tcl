@@ -184,7 +184,14 @@ set dont_use [lsort -unique [list {*}[matching $kit_dont_use] {*}$no_scan_twin]]
 
 # SLVT is held back from synthesis, so that only timing repair brings it in
 set slvt [matching [list *[suffix SL]]]
-set dont_use_synth [lsort -unique [list {*}$dont_use {*}$slvt]]
+
+# Registers stay on the base flavour: synthesis would otherwise take RVT
+# flops for leakage, and their slower clock-to-output costs logic elsewhere
+set other_flops {}
+dict for {name info} $cells {
+    if {[dict get $info flop] && ![string match *[suffix $base] $name]} { lappend other_flops $name }
+}
+set dont_use_synth [lsort -unique [list {*}$dont_use {*}$slvt {*}$other_flops]]
 
 proc usable {names} {
     set kept {}
@@ -288,6 +295,7 @@ show "macros" $macros
 show "kit don't-use" "$kit_dont_use ([llength [matching $kit_dont_use]] cells)"
 show "flops without scan twin" "[llength $no_scan_twin]: [lsort -unique [regsub -all {_ASAP7_75t_\w+} $no_scan_twin {}]]"
 show "SLVT, synthesis only" "[llength $slvt] cells"
+show "flops off the base flavour" "[llength $other_flops] cells, synthesis only"
 show "don't-use, layout" "[llength $dont_use] cells"
 show "don't-use, synthesis" "[llength $dont_use_synth] cells"
 show "clock buffers" $clock_buffers
