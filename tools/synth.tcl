@@ -67,7 +67,7 @@ if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 #  Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium -stages [file join $out_dir stages]
+synthesize -effort high -stages [file join $out_dir stages]
 
 set stray {}
 foreach cell [get_cells -hierarchical -filter "ref_name == $reset_flop"] {
