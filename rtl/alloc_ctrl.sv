@@ -103,28 +103,26 @@ module alloc_ctrl #(
     logic        growing;
     logic [2:0]  added;
     logic [2:0]  removed;
-    logic [8:0]  with_group;
     logic [8:0]  grown;
-    logic [44:0] kept_less;
-    logic [44:0] grown_less;
+    logic [80:0] shifted;
+    logic [3:0]  change;
     logic [8:0]  occupancy_next;
     logic [10:0] committed;
     logic        ready_next;
 
-    assign growing    = accept & (held_thread == 1'(thread));
-    assign added      = growing ? group_size : 3'd0;
-    assign removed    = retire_count[3*thread +: 3];
-    assign with_group = occupancy_q + {6'd0, group_size};
-    assign grown      = growing ? with_group : occupancy_q;
+    assign growing = accept & (held_thread == 1'(thread));
+    assign added   = growing ? group_size : 3'd0;
+    assign removed = retire_count[3*thread +: 3];
+    assign grown   = occupancy_q + {6'd0, added};
 
-    // Every result is formed from flops, so the late retire count and the
-    // accept only select one.
-    for (genvar amount = 0; amount <= 4; amount++) begin : g_less
-      assign kept_less[9*amount +: 9]  = occupancy_q - 9'(amount);
-      assign grown_less[9*amount +: 9] = with_group - 9'(amount);
+    // The occupancy moves by -4 to +4. Every result is formed from the
+    // flops, so the late retire count only selects one.
+    for (genvar step = 0; step < 9; step++) begin : g_step
+      assign shifted[9*step +: 9] = occupancy_q + 9'(step) - 9'd4;
     end
 
-    assign occupancy_next = growing ? grown_less[9*removed +: 9] : kept_less[9*removed +: 9];
+    assign change         = 4'd4 + {1'b0, added} - {1'b0, removed};
+    assign occupancy_next = shifted[9*change +: 9];
 
     // Room for the group held now, a group that may be taken this cycle
     // and one more group behind it.

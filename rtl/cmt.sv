@@ -312,6 +312,7 @@ module cmt #(
     .write_thread    (alloc_thread),
     .write_tail      (alloc_tail),
     .head            (head),
+    .tail            (tail),
     .occupancy       (occupancy),
     .waiting         (waiting),
     .copy_match      (copy_match),

@@ -48,6 +48,27 @@ module fault_tracker #(
     index_add = sum[7:0];
   endfunction
 
+  // index comparison as a tree of bit pairs, to keep it shallow
+  function automatic logic index_below(input logic [7:0] left, input logic [7:0] right);
+    logic [7:0] below;
+    logic [7:0] same;
+    logic [3:0] below_pair;
+    logic [3:0] same_pair;
+    logic [1:0] below_quad;
+    logic       same_upper;
+    below = ~left & right;
+    same  = ~(left ^ right);
+    for (int pair = 0; pair < 4; pair++) begin
+      below_pair[pair] = below[2*pair+1] | (same[2*pair+1] & below[2*pair]);
+      same_pair[pair]  = same[2*pair+1] & same[2*pair];
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      below_quad[quad] = below_pair[2*quad+1] | (same_pair[2*quad+1] & below_pair[2*quad]);
+    end
+    same_upper  = same_pair[3] & same_pair[2];
+    index_below = below_quad[1] | (same_upper & below_quad[0]);
+  endfunction
+
   logic       tracked_valid;
   logic [7:0] tracked_index;
   logic       tracked_wrapped;
@@ -55,9 +76,9 @@ module fault_tracker #(
   logic       head_above_tail;
   logic       full;
 
-  assign tracked_wrapped = tracked_index < head;
-  assign head_below_tail = head < tail;
-  assign head_above_tail = head > tail;
+  assign tracked_wrapped = index_below(tracked_index, head);
+  assign head_below_tail = index_below(head, tail);
+  assign head_above_tail = index_below(tail, head);
   assign full            = occupancy == 9'(ENTRIES);
 
   // ==========================================================================
@@ -80,7 +101,7 @@ module fault_tracker #(
     logic       outside;
 
     assign index         = completion_index[8*port +: 8];
-    assign wrapped[port] = index < head;
+    assign wrapped[port] = index_below(index, head);
 
     // an index past the thread's last entry is never allocated
     if (ENTRIES < 256) begin : g_partial
@@ -93,9 +114,9 @@ module fault_tracker #(
       if (outside) begin
         allocated = 1'b0;
       end else if (head_below_tail) begin
-        allocated = ~wrapped[port] & (index < tail);
+        allocated = ~wrapped[port] & index_below(index, tail);
       end else if (head_above_tail) begin
-        allocated = ~wrapped[port] | (index < tail);
+        allocated = ~wrapped[port] | index_below(index, tail);
       end else begin
         allocated = full;
       end
@@ -103,7 +124,7 @@ module fault_tracker #(
 
     assign on_tracked         = tracked_valid & (index == tracked_index);
     assign older_than_tracked = (wrapped[port] != tracked_wrapped) ? ~wrapped[port]
-                                                                   : index < tracked_index;
+                                                                   : index_below(index, tracked_index);
     assign stop_event[port]   = completion_fault[port] | completion_restart[port];
     assign rank[2*port +: 2]  = completion_fault[port]   ? 2'd0 :
                                 completion_restart[port] ? 2'd1 : 2'd2;
@@ -140,7 +161,7 @@ module fault_tracker #(
 
         assign beats[6*port + other] = (index_port == index_other)       ? port_first :
                                        (wrapped[port] != wrapped[other]) ? ~wrapped[port] :
-                                                                           index_port < index_other;
+                                                                           index_below(index_port, index_other);
       end
     end
 
@@ -172,10 +193,12 @@ module fault_tracker #(
   logic [2:0] first_slot;
   logic       from_dispatch;
 
+  // Valid slots run from slot 0 up, so the first serialize bit of the group
+  // names a valid slot whenever any valid slot carries one.
   assign serialize_slots = alloc_slots & alloc_serialize;
-  assign first_slot      = serialize_slots[0] ? 3'd0 :
-                           serialize_slots[1] ? 3'd1 :
-                           serialize_slots[2] ? 3'd2 : 3'd3;
+  assign first_slot      = alloc_serialize[0] ? 3'd0 :
+                           alloc_serialize[1] ? 3'd1 :
+                           alloc_serialize[2] ? 3'd2 : 3'd3;
   assign from_dispatch   = (alloc_thread == 1'(THREAD)) & (|serialize_slots) & ~tracked_valid;
 
   // ==========================================================================

@@ -20,6 +20,7 @@ module payload_store #(
 
   // thread state
   input  logic [15:0]  head,
+  input  logic [15:0]  tail,
   input  logic [17:0]  occupancy,
   input  logic [1:0]   waiting,
 
@@ -164,10 +165,10 @@ module payload_store #(
     assign read_bank = read_tag[1:0];
     assign own_write = write_thread == 1'(thread);
 
-    // entries written this cycle
+    // entries written this cycle, from the thread's own tail
     for (genvar slot = 0; slot < 4; slot++) begin : g_written
       logic [7:0] written_index;
-      assign written_index      = index_add(write_tail, 3'(slot));
+      assign written_index      = index_add(tail[8*thread +: 8], 3'(slot));
       assign written_copy[slot] = own_write & write_slots[slot] & (copy_tag_q == written_index);
       assign written_read[slot] = own_write & write_slots[slot] & (read_tag == written_index);
     end
@@ -197,7 +198,7 @@ module payload_store #(
 
     always_ff @(posedge copy_clk) begin
       if (bypass) begin
-        copy_tag_q  <= write_tail;
+        copy_tag_q  <= tail[8*thread +: 8];
         copy_data_q <= payload_q[63:0];
       end else begin
         copy_tag_q  <= read_tag;

@@ -251,7 +251,21 @@ module recovery_ctrl #(
   end
 
   assign load_kind = kind_q[2*serve_thread_q +: 2];
-  assign load_pc   = thread_pc[48*serve_thread_q +: 48];
+
+  // the new PC is registered with the checkpoint read, a cycle ahead of the
+  // output flops
+  logic pc_clk;
+
+  clock_gate u_pc_gate (
+    .clk     (clk),
+    .en      (issue),
+    .scan_en (scan_en),
+    .gclk    (pc_clk)
+  );
+
+  always_ff @(posedge pc_clk) begin
+    load_pc <= thread_pc[48*queue_thread +: 48];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

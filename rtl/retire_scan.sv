@@ -93,8 +93,10 @@ module retire_scan #(
   endfunction
 
   logic [1:0]  has_retire;
+  logic [1:0]  retiring;
+  logic [1:0]  head_checkpoint;
   logic [5:0]  window_count;
-  logic [7:0]  window_checkpoint;
+  logic [5:0]  thread_release;
   logic [15:0] head_q;
 
   assign head = head_q;
@@ -116,15 +118,20 @@ module retire_scan #(
     logic [3:0]      bank_fault;
     logic [3:0]      bank_serialize_done;
     logic [3:0]      bank_clear;
-    logic [3:0]      window_retirable;
-    logic [3:0]      window_ckpt;
+    logic [3:0]      low_select;
+    logic [3:0]      chain;
     logic [2:0]      count;
+    logic [2:0]      release_here;
     logic [2:0]      taken;
     logic [7:0]      head_next;
 
     assign head_index   = head_q[8*thread +: 8];
     assign resume_index = resume[8*thread +: 8];
     assign low          = head_index[1:0];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_low
+      assign low_select[bank] = low == 2'(bank);
+    end
 
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       assign resume_row[row] = resume_index[7:2] == 6'(row);
@@ -142,7 +149,6 @@ module retire_scan #(
       logic [ROWS-1:0] checkpoint_bank;
       logic [ROWS-1:0] fault_bank;
       logic [ROWS-1:0] serialize_done_bank;
-      logic [1:0]      position;
 
       for (genvar row = 0; row < ROWS; row++) begin : g_row
         assign retirable_bank[row]      = retirable[BASE + 4*row + bank];
@@ -217,49 +223,49 @@ module retire_scan #(
                               & (completion_index[8*port+2 +: 6] == row_q);
       end
 
-      assign position = 2'(bank) - low;
-
       assign bank_retirable[bank]      = |(retirable_bank & select_q) & ~(|stopping);
       assign bank_checkpoint[bank]     = |(checkpoint_bank & select_q);
       assign bank_fault[bank]          = |(fault_bank & select_q);
       assign bank_serialize_done[bank] = |(serialize_done_bank & select_q);
-      assign bank_clear[bank]          = {1'b0, position} < taken;
+      assign bank_clear[bank]          = retiring[thread] & chain[bank];
 
       for (genvar row = 0; row < ROWS; row++) begin : g_clear
         assign retire_clear[BASE + 4*row + bank] = bank_clear[bank] & select_q[row];
       end
     end
 
-    // window in age order
-    for (genvar position = 0; position < 4; position++) begin : g_window
-      logic [1:0] bank;
-      assign bank                       = low + 2'(position);
-      assign window_retirable[position] = bank_retirable[bank];
-      assign window_ckpt[position]      = bank_checkpoint[bank];
-    end
+    // Done entries from the head onwards. Bank b belongs to the run when
+    // every bank from the head's bank up to b, in age order, is retirable,
+    // so the run needs no rotation into age order.
+    logic [15:0] runs;
 
-    assign head_fault[thread]          = bank_fault[low];
-    assign head_serialize_done[thread] = bank_serialize_done[low];
-
-    // leading done entries, at most four
-    always_comb begin
-      if (!window_retirable[0]) begin
-        count = 3'd0;
-      end else if (!window_retirable[1]) begin
-        count = 3'd1;
-      end else if (!window_retirable[2]) begin
-        count = 3'd2;
-      end else if (!window_retirable[3]) begin
-        count = 3'd3;
-      end else begin
-        count = 3'd4;
+    for (genvar start = 0; start < 4; start++) begin : g_start
+      assign runs[4*start] = bank_retirable[start];
+      for (genvar step = 1; step < 4; step++) begin : g_step
+        assign runs[4*start + step] = runs[4*start + step - 1] & bank_retirable[(start + step) % 4];
       end
     end
 
-    assign has_retire[thread]               = window_retirable[0] & ~retire_block[thread];
-    assign window_count[3*thread +: 3]      = count;
-    assign window_checkpoint[4*thread +: 4] = window_ckpt;
-    assign taken                            = retire_count[3*thread +: 3];
+    for (genvar bank = 0; bank < 4; bank++) begin : g_chain
+      logic [3:0] term;
+      for (genvar start = 0; start < 4; start++) begin : g_start
+        assign term[start] = low_select[start] & runs[4*start + (bank - start + 4) % 4];
+      end
+      assign chain[bank] = |term;
+    end
+
+    assign count        = 3'(chain[0]) + 3'(chain[1]) + 3'(chain[2]) + 3'(chain[3]);
+    assign release_here = 3'(chain[0] & bank_checkpoint[0]) + 3'(chain[1] & bank_checkpoint[1])
+                        + 3'(chain[2] & bank_checkpoint[2]) + 3'(chain[3] & bank_checkpoint[3]);
+
+    assign head_fault[thread]          = |(bank_fault & low_select);
+    assign head_serialize_done[thread] = |(bank_serialize_done & low_select);
+    assign head_checkpoint[thread]     = |(bank_checkpoint & low_select);
+
+    assign has_retire[thread]            = |(bank_retirable & low_select) & ~retire_block[thread];
+    assign window_count[3*thread +: 3]   = count;
+    assign thread_release[3*thread +: 3] = release_here;
+    assign taken                         = retire_count[3*thread +: 3];
 
     // head update, with the sums formed ahead of the late count
     logic [31:0] head_plus;
@@ -409,33 +415,16 @@ module retire_scan #(
   assign normal        = ~forced & (|has_retire);
   assign normal_thread = has_retire[turn_q] ? turn_q : ~turn_q;
 
-  always_comb begin
-    retire_count = '0;
-    if (normal) begin
-      retire_count[3*normal_thread +: 3] = window_count[3*normal_thread +: 3];
-    end
+  // the thread that retires this cycle, as the status and head see it
+  for (genvar thread = 0; thread < 2; thread++) begin : g_retiring
+    assign retiring[thread] = ~forced & has_retire[thread]
+                            & ((turn_q == 1'(thread)) | ~has_retire[1 - thread]);
+    assign retire_count[3*thread +: 3] = retiring[thread] ? window_count[3*thread +: 3] : 3'd0;
   end
 
   assign retire_thread = forced ? forced_thread : normal_thread;
   assign count_out     = forced ? 3'd1 : window_count[3*normal_thread +: 3];
-
-  // checkpointed entries among those retired, formed per thread ahead of
-  // the turn
-  logic [5:0] thread_release;
-
-  always_comb begin
-    for (int thread = 0; thread < 2; thread++) begin
-      thread_release[3*thread +: 3] = 3'd0;
-      for (int position = 0; position < 4; position++) begin
-        if (3'(position) < window_count[3*thread +: 3]) begin
-          thread_release[3*thread +: 3] = thread_release[3*thread +: 3]
-                                        + {2'b0, window_checkpoint[4*thread + position]};
-        end
-      end
-    end
-  end
-
-  assign release_count = forced ? {2'b0, window_checkpoint[4*forced_thread]}
+  assign release_count = forced ? {2'b0, head_checkpoint[forced_thread]}
                                 : thread_release[3*normal_thread +: 3];
 
   always_ff @(posedge clk) begin

@@ -108,33 +108,33 @@ module rob_status #(
 
     // Slot s of a group lands in bank (tail + s) mod 4, on the tail's row
     // or the next one. Each thread decodes from its own tail flops.
-    logic [7:0]  tail_index;
-    logic [3:0]  bank_write;
-    logic [23:0] bank_row;
-    logic [3:0]  bank_serialize;
-    logic [3:0]  bank_checkpoint;
+    logic [7:0]        tail_index;
+    logic [ROWS-1:0]   tail_row;
+    logic [ROWS-1:0]   tail_row_next;
+    logic [4*ROWS-1:0] bank_row;
+    logic [3:0]        bank_write;
+    logic [3:0]        bank_serialize;
+    logic [3:0]        bank_checkpoint;
 
     assign tail_index = tail[8*thread +: 8];
 
+    for (genvar row = 0; row < ROWS; row++) begin : g_tail_row
+      assign tail_row[row]      = tail_index[7:2] == 6'(row);
+      assign tail_row_next[row] = tail_row[(row + ROWS - 1) % ROWS];
+    end
+
     for (genvar bank = 0; bank < 4; bank++) begin : g_alloc_bank
       logic [1:0] slot;
-      logic [5:0] row;
 
       assign slot = 2'(bank) - tail_index[1:0];
 
       if (bank < 3) begin : g_wrap
-        always_comb begin
-          row = tail_index[7:2];
-          if (tail_index[1:0] > 2'(bank)) begin
-            row = (tail_index[7:2] == 6'(ROWS - 1)) ? 6'd0 : tail_index[7:2] + 6'd1;
-          end
-        end
+        assign bank_row[ROWS*bank +: ROWS] = (tail_index[1:0] > 2'(bank)) ? tail_row_next : tail_row;
       end else begin : g_last
-        assign row = tail_index[7:2];
+        assign bank_row[ROWS*bank +: ROWS] = tail_row;
       end
 
       assign bank_write[bank]      = (alloc_thread == 1'(thread)) & alloc_slots[slot];
-      assign bank_row[6*bank +: 6] = row;
       assign bank_serialize[bank]  = alloc_serialize[slot];
       assign bank_checkpoint[bank] = alloc_checkpoint[slot];
     end
@@ -185,7 +185,7 @@ module rob_status #(
         end
       end
 
-      assign allocate = bank_write[BANK] & (bank_row[6*BANK +: 6] == 6'(ROW));
+      assign allocate = bank_write[BANK] & bank_row[ROWS*BANK + ROW];
       assign clear    = retire_clear[FLAT] | flush[thread];
 
       always_ff @(posedge clk) begin
