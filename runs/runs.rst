@@ -1,0 +1,31 @@
+.. ============================================================================
+..  runs.rst                       table of the flow runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed in the table below, with its
+record named in the last column. Synthesis slacks are the ideal figures of
+the synthesis report (ideal clocks, wires by fan-out, no repair); the
+record gives the estimate of the layout beside them. Synthesis times no
+hold, and has no overflow or DRC count. Areas are standard-cell areas
+without the SRAMs.
+
+============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
+Run            Date       Commit  Stage      WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Record
+============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
+synth-512-a    2026-12-19 514c7a5 synthesis  -29      -62      n/a  n/a      n/a   12,068.7   synth-trial.rst
+synth-384-a    2026-12-19 514c7a5 synthesis  -47      -1,434   n/a  n/a      n/a   11,390.2   synth-trial.rst
+synth-512-b    2026-12-19 514c7a5 synthesis  -66      -541     n/a  n/a      n/a   12,066.5   synth-trial.rst
+synth-384-b    2026-12-19 514c7a5 synthesis  -52      -255     n/a  n/a      n/a   11,418.5   synth-trial.rst
+synth-512-c    2026-12-19 514c7a5 synthesis  -58      -668     n/a  n/a      n/a   11,985.7   synth-trial.rst
+synth-512      2026-12-19 514c7a5 synthesis  -32      -174     n/a  n/a      n/a   11,923.0   synth-trial.rst
+synth-384      2026-12-19 514c7a5 synthesis  -49      -600     n/a  n/a      n/a   11,287.1   synth-trial.rst
+============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
+
+Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
+``b`` cut it, run ``c`` adds high effort, and the runs without a letter hold
+the flops to LVT as well. The 384-entry runs use a scratch copy of the RTL
+with the default changed.
