@@ -33,7 +33,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=fault", "+test=serialize", "+test=interrupt", "+test=dual",
+                 "+test=fill", "+test=core_reset", "+test=bus_reset", "+test=registers",
+                 "+test=completions", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cmt_model.sv",
