@@ -85,9 +85,10 @@ module fault_tracker #(
   //  Candidates
   // ==========================================================================
 
-  // An entry's age is judged against the head without a subtraction: an
+  // An entry's age is judged against the head without a subtraction. An
   // index below the head has wrapped and is younger than one at or above it.
   logic [5:0]  wrapped;
+  logic [5:0]  on_tracked;
   logic [5:0]  candidate;
   logic [5:0]  stop_event;
   logic [11:0] rank;
@@ -95,7 +96,6 @@ module fault_tracker #(
   for (genvar port = 0; port < 6; port++) begin : g_port
     logic [7:0] index;
     logic       allocated;
-    logic       on_tracked;
     logic       older_than_tracked;
 
     logic       outside;
@@ -122,24 +122,24 @@ module fault_tracker #(
       end
     end
 
-    assign on_tracked         = tracked_valid & (index == tracked_index);
+    assign on_tracked[port]   = tracked_valid & (index == tracked_index);
     assign older_than_tracked = (wrapped[port] != tracked_wrapped) ? ~wrapped[port]
                                                                    : index_below(index, tracked_index);
     assign stop_event[port]   = completion_fault[port] | completion_restart[port];
     assign rank[2*port +: 2]  = completion_fault[port]   ? 2'd0 :
                                 completion_restart[port] ? 2'd1 : 2'd2;
 
-    // The tracked entry takes every completion to it; another entry takes
-    // its place only with a fault or restart and only if it is older.
+    // The tracked entry takes every completion to it. Another entry takes
+    // its place only with a fault or restart, and only if it is older.
     assign candidate[port] = completion_valid[port]
                            & (completion_thread[port] == 1'(THREAD))
                            & ~completion_block
                            & allocated
-                           & (on_tracked | (stop_event[port] & (~tracked_valid | older_than_tracked)));
+                           & (on_tracked[port] | (stop_event[port] & (~tracked_valid | older_than_tracked)));
   end
 
   // ==========================================================================
-  //  Winner: oldest entry, then fault, restart, plain, then lowest port
+  //  Winner by age, then by kind and port
   // ==========================================================================
 
   logic [35:0] beats;
@@ -156,6 +156,7 @@ module fault_tracker #(
 
         assign index_port  = completion_index[8*port +: 8];
         assign index_other = completion_index[8*other +: 8];
+        // fault before restart before a plain completion, then the lower port
         assign port_first  = (port < other) ? (rank[2*port +: 2] <= rank[2*other +: 2])
                                             : (rank[2*port +: 2] <  rank[2*other +: 2]);
 
@@ -206,18 +207,28 @@ module fault_tracker #(
   // ==========================================================================
 
   logic        load;
+  logic        cause_load;
   logic        record_clk;
   logic [7:0]  index_q;
   logic [5:0]  cause_q;
   logic [47:0] address_q;
 
-  assign load = |candidate | from_dispatch;
+  // Every completion to the stop entry gives its address, but the cause
+  // changes only with a fault or with a new entry.
+  assign load       = |candidate | from_dispatch;
+  assign cause_load = |(winner & (completion_fault | ~on_tracked));
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       tracked_valid <= 1'b0;
     end else if (load) begin
       tracked_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cause_load) begin
+      cause_q <= winner_cause;
     end
   end
 
@@ -231,7 +242,6 @@ module fault_tracker #(
   // the winner mux is empty when no completion loads
   always_ff @(posedge record_clk) begin
     index_q   <= winner_index | ({8{~(|candidate)}} & index_add(tail, first_slot));
-    cause_q   <= winner_cause;
     address_q <= winner_address;
   end
 

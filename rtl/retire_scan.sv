@@ -71,8 +71,8 @@ module retire_scan #(
     end
   endfunction
 
-  // lowest set bit of 256: the first group of 16 that holds one, then the
-  // first bit within that group
+  // lowest set bit of 256, as the first group of 16 that holds one and the
+  // first bit within it
   function automatic logic [8:0] lowest_set(input logic [255:0] bits);
     logic [15:0] group_any;
     logic [63:0] group_first;

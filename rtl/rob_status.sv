@@ -100,14 +100,6 @@ module rob_status #(
   // ==========================================================================
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_thread
-    logic [5:0]  port_hit;
-    logic [95:0] low_decode;
-    logic [95:0] high_done;
-    logic [95:0] high_fault;
-    logic [95:0] high_restart;
-
-    // Slot s of a group lands in bank (tail + s) mod 4, on the tail's row
-    // or the next one. Each thread decodes from its own tail flops.
     logic [7:0]        tail_index;
     logic [ROWS-1:0]   tail_row;
     logic [ROWS-1:0]   tail_row_next;
@@ -115,7 +107,14 @@ module rob_status #(
     logic [3:0]        bank_write;
     logic [3:0]        bank_serialize;
     logic [3:0]        bank_checkpoint;
+    logic [5:0]        port_hit;
+    logic [95:0]       low_decode;
+    logic [95:0]       high_done;
+    logic [95:0]       high_fault;
+    logic [95:0]       high_restart;
 
+    // Slot s of a group lands in bank (tail + s) mod 4, on the tail's row
+    // or the next one. Each thread decodes its own tail flops.
     assign tail_index = tail[8*thread +: 8];
 
     for (genvar row = 0; row < ROWS; row++) begin : g_tail_row
