@@ -112,6 +112,7 @@ module cmt #(
   logic [15:0]            tail;
   logic [17:0]            occupancy;
   logic [17:0]            stop_distance;
+  logic [17:0]            status_occupancy;
 
   // status array to retire scan
   logic [ROB_ENTRIES-1:0] retirable;
@@ -261,7 +262,8 @@ module cmt #(
     .rn_retire_thread    (rn_retire_thread),
     .rn_retire_count     (rn_retire_count),
     .rn_retire_release   (rn_retire_release),
-    .stop_distance       (stop_distance)
+    .stop_distance       (stop_distance),
+    .status_occupancy    (status_occupancy)
   );
 
   // ==========================================================================
@@ -431,7 +433,7 @@ module cmt #(
     .retire_count    (rn_retire_count),
     .recovery_valid  (recovery_valid),
     .recovery_thread (recovery_thread),
-    .occupancy       (occupancy),
+    .occupancy       (status_occupancy),
     .stop_distance   (stop_distance),
     .recovering      (busy)
   );

@@ -106,15 +106,35 @@ module payload_store #(
   // ==========================================================================
 
   logic [255:0] bank_data;
+  logic [3:0]   tail_bank;
+
+  // bank of the group's first entry, one-hot from each thread's tail flops
+  for (genvar bank = 0; bank < 4; bank++) begin : g_tail_bank
+    assign tail_bank[bank] = write_thread ? (tail[9:8] == 2'(bank)) : (tail[1:0] == 2'(bank));
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [1:0]  slot;
+    logic [3:0]  slot_select;
+    logic [63:0] write_data;
+    logic        write;
     logic [5:0]  row;
     logic        read_first;
     logic        read_second;
     logic [6:0]  read_address;
 
-    assign slot = 2'(bank) - write_tail[1:0];
+    // slot s lands in this bank when the first entry is s banks below it
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign slot_select[slot] = tail_bank[(bank - slot + 4) % 4];
+    end
+
+    always_comb begin
+      write_data = '0;
+      write      = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
+        write_data = write_data | ({64{slot_select[slot]}} & payload_q[64*slot +: 64]);
+        write      = write | (slot_select[slot] & write_slots[slot]);
+      end
+    end
 
     // banks below the tail's bank take the next row
     if (bank < 3) begin : g_wrap
@@ -137,9 +157,9 @@ module payload_store #(
       .ren   (read_first | read_second),
       .raddr (read_address),
       .rdata (bank_data[64*bank +: 64]),
-      .wen   (write_slots[slot]),
+      .wen   (write),
       .waddr ({write_thread, row}),
-      .wdata (payload_q[64*slot +: 64])
+      .wdata (write_data)
     );
   end
 

@@ -45,8 +45,9 @@ module retire_scan #(
   output logic [2:0]             rn_retire_count,
   output logic [2:0]             rn_retire_release,
 
-  // status
-  output logic [17:0]            stop_distance
+  // status, both fields from the same cycle
+  output logic [17:0]            stop_distance,
+  output logic [17:0]            status_occupancy
 );
 
   localparam int ENTRIES = ROB_ENTRIES / 2;
@@ -381,16 +382,20 @@ module retire_scan #(
     end
 
     logic [8:0] distance_q;
+    logic [8:0] occupancy_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        distance_q <= 9'd0;
+        distance_q  <= 9'd0;
+        occupancy_q <= 9'd0;
       end else begin
-        distance_q <= distance;
+        distance_q  <= distance;
+        occupancy_q <= searched_occupancy_q;
       end
     end
 
-    assign stop_distance[9*thread +: 9] = distance_q;
+    assign stop_distance[9*thread +: 9]    = distance_q;
+    assign status_occupancy[9*thread +: 9] = occupancy_q;
   end
 
   // ==========================================================================
