@@ -105,6 +105,45 @@ input_pct = [0, 40]
 driver    = "BUFx2_ASAP7_75t_L"
 
 # ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+
+# Handshake levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.u_crossing.request", "u_ahb_slave.u_crossing.acknowledge",
+          "u_ahb_slave.u_crossing.core_armed", "u_ahb_slave.u_crossing.core_down_seen"]
+reason = "request and acknowledge of the four-phase handshake, the core-armed level and its echo"
+
+# Request held on hclk while the request level is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.u_crossing.held_write", "u_ahb_slave.u_crossing.held_addr",
+          "u_ahb_slave.u_crossing.held_wdata"]
+reason = "captured on clk_core only when the synchronized request starts an access"
+
+# Response held on clk_core while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.u_crossing.response_rdata", "u_ahb_slave.u_crossing.response_error"]
+reason = "taken on hclk only when the synchronized acknowledge completes the access"
+
+# Core reset, released through the synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_sync.stage"]
+modes  = ["func"]
+reason = "asynchronous core reset into the reset synchronizer"
+
+# Core reset asserted at once through the synchronizer's clear
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "reaches the synchronous resets and clock-gate enables at once; it is held for two clk_core edges or more, and the release is synchronous"
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 
