@@ -15,6 +15,9 @@ STAMPS    = $(BUILD)/stamps
 CONFIG    = signoff/cmt.toml
 JOBS      = 4
 
+# Mutants join once the bench passes, coverage at RTL freeze
+BENCH_CHECKS = lock,design,bench
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DEFAULT_GOAL := all
@@ -118,7 +121,7 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(JOBS) --out $(BUILD)/early
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/bench
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(JOBS) --out $(BUILD)/bench
 
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
