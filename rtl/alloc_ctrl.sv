@@ -98,6 +98,7 @@ module alloc_ctrl #(
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_thread
     logic [7:0]  tail_q;
+    logic [7:0]  tail_grown;
     logic [8:0]  occupancy_q;
     logic        ready_q;
     logic        growing;
@@ -114,6 +115,9 @@ module alloc_ctrl #(
     assign added   = growing ? group_size : 3'd0;
     assign removed = retire_count[3*thread +: 3];
     assign grown   = occupancy_q + {6'd0, added};
+
+    // the tail sum waits for the size alone, and the accept only selects it
+    assign tail_grown = index_add(tail_q, group_size);
 
     // The occupancy moves by -4 to +4. Every result is formed from the
     // flops, so the late retire count only selects one.
@@ -140,7 +144,7 @@ module alloc_ctrl #(
           tail_q      <= resume[8*thread +: 8];
           occupancy_q <= 9'd0;
         end else begin
-          tail_q      <= index_add(tail_q, added);
+          tail_q      <= growing ? tail_grown : tail_q;
           occupancy_q <= occupancy_next;
         end
       end
