@@ -100,7 +100,13 @@ a copy of the netlist with one ``AND2x2`` turned into ``OR2x2`` gave
 its scan flops swapped in and sixteen chains stitched, was also proved equal
 to the RTL with ``scan_en`` and ``test_mode`` held at 0.
 
+The script's own check on flops without a scan twin was seen to fail once
+too: a scratch design with one more register under an asynchronous reset
+stopped with ``flops without a scan twin outside the reset synchronizer``.
+
 Synthesis does not time hold, and its slacks rest on estimated wires and
 ideal clocks. The early sign-off of both modes passed on the synthesized
-netlist and on the placed DEF. Whether the status array's completion writes
+netlist and on the placed DEF, and the crossing check passed on the placed
+DEF with the entries of ``signoff/cmt.toml`` (the core reset's assertion
+through its synchronizer's clear is listed and not verified). Whether the status array's completion writes
 (the latest paths at 512 entries) close after layout is not yet known.
