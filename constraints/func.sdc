@@ -48,8 +48,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the clock edge before it
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk_core]
+set core_edge   [at_mean_arrival clk_core]
 set fabric_edge [at_mean_arrival hclk]
 
 # ----------------------------------------------------------------------------
