@@ -106,7 +106,7 @@ module alloc_ctrl #(
     logic [2:0]  removed;
     logic [8:0]  grown;
     logic [80:0] shifted;
-    logic [3:0]  change;
+    logic [44:0] less;
     logic [8:0]  occupancy_next;
     logic [10:0] committed;
     logic        ready_next;
@@ -120,13 +120,17 @@ module alloc_ctrl #(
     assign tail_grown = index_add(tail_q, group_size);
 
     // The occupancy moves by -4 to +4. Every result is formed from the
-    // flops, so the late retire count only selects one.
+    // flops and picked by the group size first, so the late retire count
+    // only selects among five.
     for (genvar step = 0; step < 9; step++) begin : g_step
       assign shifted[9*step +: 9] = occupancy_q + 9'(step) - 9'd4;
     end
 
-    assign change         = 4'd4 + {1'b0, added} - {1'b0, removed};
-    assign occupancy_next = shifted[9*change +: 9];
+    for (genvar amount = 0; amount <= 4; amount++) begin : g_less
+      assign less[9*amount +: 9] = shifted[9*(4 + added - amount) +: 9];
+    end
+
+    assign occupancy_next = less[9*removed +: 9];
 
     // Room for the group held now, a group that may be taken this cycle
     // and one more group behind it.
