@@ -96,3 +96,5 @@ check-floorplan-bad: $(PLACED_DEF)
 	fi
 	@grep "on the wrong edge" $(PLACE_DIR)/check_bad.log \
 	    || { cat $(PLACE_DIR)/check_bad.log; echo "check-floorplan-bad: failed for another reason"; exit 1; }
+
+include flow/backend.mk

@@ -1,0 +1,102 @@
+# ==============================================================================
+#  backend.mk                      clock tree, routing, finish, ECO and GDS
+# ==============================================================================
+
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINISH_DIR    = $(BUILD)/finish
+ECO_DIR       = $(BUILD)/eco
+FINAL_DIR     = $(BUILD)/final
+
+ROUTE_THREADS = 8
+
+include tools/layout_options.mk
+LAYER_MAP     = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
+
+FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds
+
+.PHONY: cts route finish eco final
+
+# $(call backend_run,SCRIPT,STAGE_DIR,INPUT_DB,MORE_ENV)
+define backend_run
+	mkdir -p $(2)
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) ROUTE_THREADS=$(ROUTE_THREADS) CTS_ARGS="$(CTS_ARGS)" RESULT_DIR=$(CURDIR)/$(2) STAGE_DB=$(CURDIR)/$(3) $(4) \
+	    $(PNR) -threads $(TOOL_THREADS) -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
+	    || { tail -20 $(2)/$(notdir $(basename $(1))).log; exit 1; }; \
+	echo "$(notdir $(basename $(1))): $$(( $$(date +%s) - start )) s" | tee $(2)/runtime.txt
+	@cat $(2)/summary.txt
+endef
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/cts.sum: FORCE | $(PLACE_DIR)/cmt.odb
+	$(call stamp,cts,flow/cts.tcl $(BACKEND_INPUTS) $(PLACE_DIR)/cmt.odb,$(TOOL_VERSIONS) $(LAYOUT_ENV) $(CTS_ARGS))
+
+$(CTS_DIR)/cmt.odb: $(STAMPS)/cts.sum
+	$(call backend_run,flow/cts.tcl,$(CTS_DIR),$(PLACE_DIR)/cmt.odb)
+
+cts: $(CTS_DIR)/cmt.odb
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/route.sum: FORCE | $(CTS_DIR)/cmt.odb
+	$(call stamp,route,flow/route.tcl $(BACKEND_INPUTS) $(CTS_DIR)/cmt.odb,$(TOOL_VERSIONS) $(LAYOUT_ENV) $(ROUTE_THREADS))
+
+$(ROUTE_DIR)/cmt.odb: $(STAMPS)/route.sum
+	$(call backend_run,flow/route.tcl,$(ROUTE_DIR),$(CTS_DIR)/cmt.odb)
+
+route: $(ROUTE_DIR)/cmt.odb
+
+# ------------------------------------------------------------------------------
+#  Finish
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/finish.sum: FORCE | $(ROUTE_DIR)/cmt.odb
+	$(call stamp,finish,flow/finish.tcl $(BACKEND_INPUTS) $(ROUTE_DIR)/cmt.odb,$(TOOL_VERSIONS) $(LAYOUT_ENV))
+
+$(FINISH_DIR)/cmt.odb $(FINISH_DIR)/cmt.spef &: $(STAMPS)/finish.sum
+	$(call backend_run,flow/finish.tcl,$(FINISH_DIR),$(ROUTE_DIR)/cmt.odb)
+
+finish: $(FINISH_DIR)/cmt.odb
+
+# ------------------------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------------------------
+
+# It repairs what the extracted finish still misses, and else writes the
+# block unchanged, so its views are always the final ones
+$(STAMPS)/eco.sum: FORCE | $(FINISH_DIR)/cmt.odb
+	$(call stamp,eco,flow/eco.tcl $(BACKEND_INPUTS) $(FINISH_DIR)/cmt.odb $(FINISH_DIR)/cmt.spef,$(TOOL_VERSIONS) $(LAYOUT_ENV) $(ROUTE_THREADS))
+
+$(ECO_DIR)/cmt.odb $(ECO_DIR)/cmt.def $(ECO_DIR)/cmt.v &: $(STAMPS)/eco.sum
+	$(call backend_run,flow/eco.tcl,$(ECO_DIR),$(FINISH_DIR)/cmt.odb,SPEF_FILE=$(CURDIR)/$(FINISH_DIR)/cmt.spef)
+
+eco: $(ECO_DIR)/cmt.odb
+
+# ------------------------------------------------------------------------------
+#  Final views
+# ------------------------------------------------------------------------------
+
+$(FINAL_DIR)/cmt.def: $(ECO_DIR)/cmt.def
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/cmt.v: $(ECO_DIR)/cmt.v
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+# Cells stay instances of the kit's layouts, merged with the platform's layer map
+$(FINAL_DIR)/cmt.gds: $(FINAL_DIR)/cmt.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --tech $(LAYER_MAP) --lefs $(TECH)/lefs.txt \
+	    --gds $(TECH)/gds.txt --top cmt --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { cat $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+final: $(FINAL_FILES)

@@ -1,0 +1,73 @@
+# ==============================================================================
+#  eco.tcl                         last repairs on the routed block
+# ==============================================================================
+
+source $::env(FLOW_DIR)/backend.tcl
+set ::clock_tree_built 1
+read_constraints
+read_spef $::env(SPEF_FILE)
+
+# ------------------------------------------------------------------------------
+#  What is left to repair
+# ------------------------------------------------------------------------------
+
+proc violations {} {
+  lassign [corner_slack SS max] setup
+  lassign [corner_slack FF min] hold_fast
+  lassign [corner_slack SS min] hold_slow
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                        + [sta::max_fanout_violation_count]}]
+  return [list $setup [expr {min($hold_fast, $hold_slow)}] $electrical]
+}
+
+lassign [violations] setup hold electrical
+puts "ECO: setup $setup ps, hold $hold ps, $electrical electrical violations before"
+stage_report before
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "ECO: nothing to repair, the routed block is written unchanged"
+} else {
+
+  # ----------------------------------------------------------------------------
+  #  Repair on extracted wires
+  # ----------------------------------------------------------------------------
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin [setup_margin eco]
+  repair_timing -hold -hold_margin [hold_margin eco] -setup_margin [setup_margin eco]
+  detailed_placement
+  global_route -end_incremental
+
+  # Decap cells come back as well, and the detailed route below moves wires
+  # off their M1 shapes
+  filler_placement [fill_masters]
+  global_connect
+  check_placement
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $result/route_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  check_antennas -report_file $result/antenna.rpt
+}
+
+# ------------------------------------------------------------------------------
+#  Views and extracted timing
+# ------------------------------------------------------------------------------
+
+write_db $result/cmt.odb
+write_def $result/cmt.def
+write_verilog $result/cmt.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $result/cmt.spef
+read_spef $result/cmt.spef
+
+stage_report eco
+stage_paths eco

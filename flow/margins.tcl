@@ -1,0 +1,29 @@
+# ==============================================================================
+#  margins.tcl                     setup and hold margins by stage
+# ==============================================================================
+
+# Slack in ps that each repair aims past zero. Setup repair keeps more in
+# hand while the wires are estimates and less once they are routed; hold is
+# judged at the fast corner, where extraction changes little.
+#
+#   stage        setup   hold
+foreach {stage setup hold} {
+  cts            20      10
+  global_route   10       8
+  eco             5       5
+} {
+  set stage_margin($stage,setup) $setup
+  set stage_margin($stage,hold)  $hold
+}
+
+proc setup_margin {stage} {
+  return $::stage_margin($stage,setup)
+}
+
+proc hold_margin {stage} {
+  return $::stage_margin($stage,hold)
+}
+
+# Detailed routing starts only from global routes that come this close, in ps
+set route_gate(setup) -15
+set route_gate(hold)  -5
