@@ -45,3 +45,10 @@ EQUIV_WALL_S = 3600
 define equiv_run
 	tclsh $(EQUIV_SCRIPT) $(EQUIV_ROOT)/$(1) $(2) $(3) $(4) $(TECH) $(TOOL_THREADS) $(EQUIV_WALL_S) $(RTL_FILES)
 endef
+
+# ----------------------------------------------------------------------------
+#  Simulation
+# ----------------------------------------------------------------------------
+
+# Four-state run of one testbench: the top module, then sources and plusargs
+SIM_RUN = $(SIM) sim --top
