@@ -34,6 +34,8 @@ PLACED_NETLIST ?=
 FINAL_FILES    ?=
 CI_CHECKS      ?=
 
+include checks/checks.mk
+
 .PHONY: all tech synth equiv equiv-placed early bench ci signoff clean FORCE
 
 all: synth

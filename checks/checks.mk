@@ -1,0 +1,194 @@
+# ==============================================================================
+#  checks.mk                       the project's own checks and their bad cases
+# ==============================================================================
+
+CHECKS_BUILD  = build/checks
+OPENROAD      = openroad
+CASES         = tests/cases
+
+# ------------------------------------------------------------------------------
+#  Inputs
+# ------------------------------------------------------------------------------
+
+# The routed layout once it exists, else the placed one
+
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/cmt.def
+PLACED_DEF    ?= $(BUILD)/place/cmt.def
+CHAINS_FILE   ?= $(BUILD)/place/chains.txt
+CTS_DB        ?= $(BUILD)/cts/cmt.odb
+GRT_DB        ?= $(BUILD)/route/global_route.odb
+ROUTED_DEF    ?= $(BUILD)/final/cmt.def
+FINAL_SPEF    ?=
+LAYOUT_DEF    ?= $(firstword $(wildcard $(ROUTED_DEF)) $(PLACED_DEF))
+SCAN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/cmt.v) $(BUILD)/place/cmt.v)
+MARGINS       ?= flow/margins.tcl
+
+SIM_MODELS    = model/fakeregfile_128x64.sv model/fakeram7_64x256.sv
+LAYER_RC      = flow/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
+#  Limits
+# ------------------------------------------------------------------------------
+
+SLVT_LIMIT_PCT       = 25
+PLAN_UTILIZATION_PCT = 50
+PLAN_TOLERANCE_PCT   = 2.5
+RC_LIMIT_PCT         = 5
+RC_MIN_SHARE_PCT     = 1
+
+# No target binds the whole tree, so skew is held to a tenth of each period
+SKEW_LIMIT_PCT       = 10
+
+# ------------------------------------------------------------------------------
+#  Runs
+# ------------------------------------------------------------------------------
+
+CHECK_ENV    = CHECKS_DIR=$(CURDIR)/checks TECH_DIR=$(CURDIR)/$(TECH) THREADS=$(TOOL_THREADS) \
+               WORK_DIR=$(CURDIR)/$(CHECKS_BUILD)
+
+# A DEF is read by OpenROAD, a database of the flow by the router
+LAYOUT_CHECK = $(CHECK_ENV) $(OPENROAD) -no_init -threads $(TOOL_THREADS) -exit
+FLOW_CHECK   = $(CHECK_ENV) $(PNR) -threads $(TOOL_THREADS) -exit
+
+# $(call run_check,LOG,COMMAND) shows the check's own lines and keeps the log
+define run_check
+	@mkdir -p $(dir $(CHECKS_BUILD)/$(1))
+	@$(2) > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
+	    grep -v -E '^\[(INFO|WARNING) |^(OpenROAD |Features |This program |Components )' $(CHECKS_BUILD)/$(1).log; \
+	    exit $$status
+endef
+
+# $(call expect_fail,LOG,COMMAND,PATTERN) passes only if the check fails for its reason
+define expect_fail
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
+	    echo "$(1): the bad input passed, see $(CHECKS_BUILD)/$(1).log"; exit 1; \
+	fi
+	@grep -q -E '$(3)' $(CHECKS_BUILD)/$(1).log \
+	    || { echo "$(1): failed for another reason, see $(CHECKS_BUILD)/$(1).log"; exit 1; }
+	@grep -E '^(FIGURE|FAIL) ' $(CHECKS_BUILD)/$(1).log
+	@echo "$(1): failed on its bad input"
+endef
+
+CHECKS     = check-scan-shift check-reset-x check-slvt check-utilization check-clock-skew \
+             check-rc-correlation check-margin-correlation
+BAD_CHECKS = $(addsuffix -bad,$(CHECKS))
+
+.PHONY: checks checks-bad layer-rc check-clock-skew-cts $(CHECKS) $(BAD_CHECKS)
+
+checks: $(CHECKS) check-clock-skew-cts
+
+checks-bad: $(BAD_CHECKS)
+
+# ------------------------------------------------------------------------------
+#  Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_SHIFT = tclsh checks/scan_shift.tcl $(SCAN_NETLIST) $(CHAINS_FILE)
+
+check-scan-shift:
+	$(call run_check,scan_shift,$(SCAN_SHIFT) $(CHECKS_BUILD)/scan_shift $(TECH) $(TOOL_THREADS) "$(SIM_MODELS)")
+
+# One flop of chain 3 has its scan input tied low
+check-scan-shift-bad:
+	$(call expect_fail,scan_shift_bad,$(SCAN_SHIFT) $(CHECKS_BUILD)/scan_shift_bad $(TECH) $(TOOL_THREADS) \
+	    "$(SIM_MODELS)" $(CASES)/scan_stuck_flop.txt,^FAIL  1 of 16 chains)
+
+# ------------------------------------------------------------------------------
+#  Four-state reset
+# ------------------------------------------------------------------------------
+
+RESET_X = SIM_RUN="$(SIM_RUN)" tclsh checks/reset_x.tcl
+
+check-reset-x:
+	$(call run_check,reset_x,$(RESET_X) $(CHECKS_BUILD)/reset_x $(TECH) $(SCAN_NETLIST) $(CHAINS_FILE) \
+	    "$(SIM_MODELS)" "$(RTL_FILES)")
+
+# The redirect PC loses its reset in a copy of the RTL
+check-reset-x-bad:
+	$(call expect_fail,reset_x_bad,$(RESET_X) $(CHECKS_BUILD)/reset_x_bad $(TECH) $(SCAN_NETLIST) $(CHAINS_FILE) \
+	    "$(SIM_MODELS)" "$(RTL_FILES)" $(CASES)/reset_x_lost_reset.txt,rtl +fr_redirect_pc +48 bits unknown)
+
+# ------------------------------------------------------------------------------
+#  SLVT share and utilization
+# ------------------------------------------------------------------------------
+
+check-slvt:
+	$(call run_check,slvt,DEF_FILE=$(LAYOUT_DEF) LIMIT_PCT=$(SLVT_LIMIT_PCT) $(LAYOUT_CHECK) checks/slvt_share.tcl)
+
+# Twelve SLVT buffers and two LVT flops
+check-slvt-bad:
+	$(call expect_fail,slvt_bad,DEF_FILE=$(CASES)/small_block.def LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	    $(LAYOUT_CHECK) checks/slvt_share.tcl,above the limit)
+
+check-utilization:
+	$(call run_check,utilization_floorplan,DEF_FILE=$(FLOORPLAN_DEF) PLAN_PCT=$(PLAN_UTILIZATION_PCT) \
+	    TOLERANCE_PCT=$(PLAN_TOLERANCE_PCT) $(LAYOUT_CHECK) checks/utilization.tcl)
+	$(call run_check,utilization_layout,DEF_FILE=$(LAYOUT_DEF) $(LAYOUT_CHECK) checks/utilization.tcl)
+
+# Fourteen cells in a core of 233 um2, taken as a floorplan
+check-utilization-bad:
+	$(call expect_fail,utilization_bad,DEF_FILE=$(CASES)/small_block.def PLAN_PCT=$(PLAN_UTILIZATION_PCT) \
+	    TOLERANCE_PCT=$(PLAN_TOLERANCE_PCT) $(LAYOUT_CHECK) checks/utilization.tcl,is not within)
+
+# ------------------------------------------------------------------------------
+#  Clock skew and insertion delay
+# ------------------------------------------------------------------------------
+
+SKEW_ENV = SDC_FILE=constraints/func.sdc RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT)
+
+check-clock-skew:
+	$(call run_check,clock_skew,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(SKEW_ENV) \
+	    $(LAYOUT_CHECK) checks/clock_skew.tcl)
+
+# The tree as built, before routing, from the flow's own database
+check-clock-skew-cts:
+	$(call run_check,clock_skew_cts,DEF_FILE=$(CTS_DB) $(SKEW_ENV) $(FLOW_CHECK) checks/clock_skew.tcl)
+
+# The second flop's clock passes twelve more buffers than the first's
+check-clock-skew-bad:
+	$(call expect_fail,clock_skew_bad,DEF_FILE=$(CASES)/small_block.def SDC_FILE=$(CASES)/small_block.sdc \
+	    RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT) $(LAYOUT_CHECK) checks/clock_skew.tcl,clk_core skew .* above)
+
+# ------------------------------------------------------------------------------
+#  Layer RC correlation
+# ------------------------------------------------------------------------------
+
+RC_ENV = LIMIT_PCT=$(RC_LIMIT_PCT) MIN_SHARE_PCT=$(RC_MIN_SHARE_PCT)
+
+check-rc-correlation:
+	$(call run_check,rc_correlation,DEF_FILE=$(ROUTED_DEF) MODE=compare TABLE_FILE=$(LAYER_RC) $(RC_ENV) \
+	    $(LAYOUT_CHECK) checks/rc_correlation.tcl)
+
+# Writes the layer RC table from this block's routed layout
+layer-rc:
+	$(call run_check,layer_rc,DEF_FILE=$(ROUTED_DEF) MODE=derive TABLE_FILE=$(LAYER_RC) $(RC_ENV) \
+	    $(LAYOUT_CHECK) checks/rc_correlation.tcl)
+
+# One value of resistance and capacitance for every layer
+check-rc-correlation-bad:
+	$(call expect_fail,rc_correlation_bad,DEF_FILE=$(ROUTED_DEF) MODE=compare TABLE_FILE=$(CASES)/layer_rc_uniform.tcl \
+	    $(RC_ENV) $(LAYOUT_CHECK) checks/rc_correlation.tcl,estimate off extraction)
+
+# ------------------------------------------------------------------------------
+#  Setup margin by stage
+# ------------------------------------------------------------------------------
+
+MARGIN_DIR   = $(CHECKS_BUILD)/margin
+MARGIN_FLOW  = $(LAYOUT_ENV) RESULT_DIR=$(CURDIR)/$(MARGIN_DIR)/flow $(FLOW_CHECK) checks/margin_stage.tcl
+
+# Slacks of each stage, under the flow's set-up, then after a fresh extraction
+check-margin-correlation:
+	@rm -rf $(MARGIN_DIR)
+	$(call run_check,margin/cts,STAGE=cts STAGE_DB=$(CURDIR)/$(CTS_DB) OUT_FILE=$(MARGIN_DIR)/cts.txt $(MARGIN_FLOW))
+	$(call run_check,margin/global_route,STAGE=global_route STAGE_DB=$(CURDIR)/$(GRT_DB) \
+	    OUT_FILE=$(MARGIN_DIR)/global_route.txt $(MARGIN_FLOW))
+	$(call run_check,margin/extracted,STAGE=extracted DEF_FILE=$(ROUTED_DEF) SDC_FILE=constraints/func.sdc \
+	    SPEF_FILE=$(FINAL_SPEF) OUT_FILE=$(MARGIN_DIR)/extracted.txt $(LAYOUT_CHECK) checks/margin_stage.tcl)
+	$(call run_check,margin_correlation,tclsh checks/margin_correlation.tcl $(MARGINS) $(MARGIN_DIR)/extracted.txt \
+	    cts=$(MARGIN_DIR)/cts.txt global_route=$(MARGIN_DIR)/global_route.txt)
+
+# One endpoint over the margin at global routing fails by 5 ps after extraction
+check-margin-correlation-bad:
+	$(call expect_fail,margin_correlation_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
+	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet the .* margin)
