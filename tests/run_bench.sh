@@ -9,12 +9,14 @@ cd "$(dirname "$0")/.."
 entries=""
 runs=""
 period=""
-while getopts "e:r:p:" option; do
+simulator=""
+while getopts "e:r:p:s:" option; do
   case "$option" in
     e) entries="$OPTARG" ;;
     r) runs="$OPTARG" ;;
     p) period="$OPTARG" ;;
-    *) echo "usage: $0 [-e ROB_ENTRIES] [-r 'PLUSARGS;PLUSARGS'] [-p PERIOD_NS]" >&2; exit 2 ;;
+    s) simulator="$OPTARG" ;;
+    *) echo "usage: $0 [-e ROB_ENTRIES] [-r 'PLUSARGS;PLUSARGS'] [-p PERIOD_NS] [-s 'SIMULATOR --top']" >&2; exit 2 ;;
   esac
 done
 
@@ -32,7 +34,7 @@ timescale=$(read_design "d['bench'].get('timescale') or '1ns/1ps'")
 [ -n "$period" ] || period=$(read_design "d['clocks'][0]['period_ns']")
 [ -n "$runs" ] || runs=$(read_design "';'.join(d['bench']['plusargs'])")
 
-build=build/bench/${entries:-default}
+build=build/bench/${entries:-default}${simulator:+_four_state}
 mkdir -p "$build/logs"
 
 # ----------------------------------------------------------------------------
@@ -71,14 +73,23 @@ EOF
 #  Build
 # ----------------------------------------------------------------------------
 
-verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  --top-module "$bench_top" --Mdir "$build/obj" -o bench -j 4 \
-  "$build/clock_gate_cell.sv" $rtl_files $bench_files > "$build/logs/build.log" 2>&1 || {
-    grep -m 5 "%Error" "$build/logs/build.log" >&2
-    echo "BENCH FAIL: the bench does not build, see $build/logs/build.log" >&2
-    exit 1
-  }
+if [ -n "$simulator" ]; then
+  # The four-state simulator reads the sources at each run. The time unit
+  # comes first in the list, so it holds for every file after it.
+  echo '`timescale '"$timescale" > "$build/timescale.sv"
+  printf '%s\n' "$build/timescale.sv" "$build/clock_gate_cell.sv" $rtl_files $bench_files > "$build/sources.f"
+  command="$simulator $bench_top -f $build/sources.f"
+else
+  verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --top-module "$bench_top" --Mdir "$build/obj" -o bench -j 4 \
+    "$build/clock_gate_cell.sv" $rtl_files $bench_files > "$build/logs/build.log" 2>&1 || {
+      grep -m 5 "%Error" "$build/logs/build.log" >&2
+      echo "BENCH FAIL: the bench does not build, see $build/logs/build.log" >&2
+      exit 1
+    }
+  command="$build/obj/bench +verilator+seed+1"
+fi
 
 # ----------------------------------------------------------------------------
 #  Runs, four at a time
@@ -91,8 +102,7 @@ names=()
 for run in "${run_list[@]}"; do
   name=$(echo "$run" | sed -E 's/^\+//; s/ +\+/,/g; s/[^A-Za-z0-9=,_]/_/g')
   names+=("$name")
-  # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 $run "+period_ns=$period" > "$build/logs/run.$name.log" 2>&1 &
+  $command $run "+period_ns=$period" > "$build/logs/run.$name.log" 2>&1 &
   pids+=($!)
   while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
     sleep 0.2
