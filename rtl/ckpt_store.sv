@@ -89,10 +89,11 @@ module ckpt_store (
       );
     end
 
-    // thread mux into the restore output flops
+    // Thread mux into the restore output flops. The reset term keeps a read
+    // in flight from loading the map at the edge that resets its pulse.
     clock_gate u_restore_gate (
       .clk     (clk),
-      .en      (read_valid_q),
+      .en      (read_valid_q & rst_n),
       .scan_en (scan_en),
       .gclk    (restore_clk)
     );
