@@ -63,7 +63,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
 write_db $result/cmt.odb
 write_def $result/cmt.def
-write_verilog $result/cmt.v
+write_verilog -remove_cells [fill_masters] $result/cmt.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result/cmt.spef

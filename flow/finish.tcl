@@ -34,7 +34,7 @@ close $file
 # Written ahead of extraction, which drops the router's patches
 write_db $result/cmt.odb
 write_def $result/cmt.def
-write_verilog $result/cmt.v
+write_verilog -remove_cells [fill_masters] $result/cmt.v
 
 # ------------------------------------------------------------------------------
 #  Extracted timing

@@ -8,9 +8,9 @@
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
-  cts            20      10
-  global_route   10       8
-  eco             5       5
+  cts            20       8
+  global_route   10       5
+  eco             5       3
 } {
   set stage_margin($stage,setup) $setup
   set stage_margin($stage,hold)  $hold
