@@ -301,7 +301,10 @@ entry (or the decision cycle of a previous recovery, or reset release,
 where none is retired), and the cycle in which the faulting completion is
 at the south ports. It ends in the cycle in which ``rn_restore_valid`` and
 ``fr_redirect_valid`` are high. Without contention for the restore bus, the
-latency is at most 6 cycles. The latency of an interrupt is counted from the
+latency is at most 6 cycles. Where the causing entry has been the thread's
+head for two cycles or more when its faulting completion is at the ports,
+the latency is exactly 5 cycles (counted with the completion's cycle as
+cycle 0, the restore comes in cycle 5). The latency of an interrupt is counted from the
 cycle in which its line rises or its conditions are all met, whichever is
 later, and is at most 8 cycles without contention.
 
