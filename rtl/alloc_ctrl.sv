@@ -130,7 +130,16 @@ module alloc_ctrl #(
       assign less[9*amount +: 9] = shifted[9*(4 + added - amount) +: 9];
     end
 
-    assign occupancy_next = less[9*removed +: 9];
+    // A retire count never exceeds four, so the last choice covers the rest
+    always_comb begin
+      case (removed)
+        3'd0:    occupancy_next = less[0 +: 9];
+        3'd1:    occupancy_next = less[9 +: 9];
+        3'd2:    occupancy_next = less[18 +: 9];
+        3'd3:    occupancy_next = less[27 +: 9];
+        default: occupancy_next = less[36 +: 9];
+      endcase
+    end
 
     // Room for the group held now, a group that may be taken this cycle
     // and one more group behind it.

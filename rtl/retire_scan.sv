@@ -281,7 +281,12 @@ module retire_scan #(
       end else if (taken == 3'd0) begin
         head_next = head_index;
       end else begin
-        head_next = head_plus[8*(taken - 3'd1) +: 8];
+        case (taken)
+          3'd1:    head_next = head_plus[0 +: 8];
+          3'd2:    head_next = head_plus[8 +: 8];
+          3'd3:    head_next = head_plus[16 +: 8];
+          default: head_next = head_plus[24 +: 8];
+        endcase
       end
     end
 
