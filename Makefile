@@ -14,6 +14,7 @@ STAMPS    = $(BUILD)/stamps
 
 CONFIG    = signoff/cmt.toml
 JOBS      = 4
+SIGNOFF_JOBS = 12
 
 # Mutants join once the bench passes, coverage at RTL freeze
 BENCH_CHECKS = lock,design,bench
@@ -36,7 +37,7 @@ CI_CHECKS      ?=
 
 include checks/checks.mk
 
-.PHONY: all tech synth equiv equiv-placed early bench ci signoff clean FORCE
+.PHONY: all tech synth equiv equiv-placed early bench ci signoff signoff-run clean FORCE
 
 all: synth
 
@@ -127,8 +128,12 @@ bench:
 
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
-signoff: $(NETLIST) $(FINAL_FILES)
-	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff
+# The whole run, then the project's own checks, which run even where the
+# command fails (make -k), since each miss is listed on its own.
+signoff: signoff-run checks
+
+signoff-run: $(NETLIST) $(FINAL_FILES)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(BUILD)

@@ -5,6 +5,10 @@
 include = "signoff/cmt.limits.toml"
 design  = "design.json"
 
+# The port census of the timing audit reads some 1,900 ports against
+# extracted parasitics, which takes over an hour a mode at the slow corner
+patience = 4
+
 [files]
 synth = "build/cmt/synth/cmt.v"
 def   = "build/cmt/final/cmt.def"
