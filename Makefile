@@ -15,9 +15,10 @@ STAMPS    = $(BUILD)/stamps
 CONFIG    = signoff/cmt.toml
 JOBS      = 4
 SIGNOFF_JOBS = 12
+BENCH_JOBS   = 8
 
 # Mutants join once the bench passes, coverage at RTL freeze
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -124,7 +125,7 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(JOBS) --out $(BUILD)/early
 
 bench:
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(JOBS) --out $(BUILD)/bench
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/bench
 
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
