@@ -23,6 +23,8 @@ synth-384-b    2026-12-19 514c7a5 synthesis  -52      -255     n/a  n/a      n/a
 synth-512-c    2026-12-19 514c7a5 synthesis  -58      -668     n/a  n/a      n/a   11,985.7   synth-trial.rst
 synth-512      2026-12-19 514c7a5 synthesis  -32      -174     n/a  n/a      n/a   11,923.0   synth-trial.rst
 synth-384      2026-12-19 514c7a5 synthesis  -49      -600     n/a  n/a      n/a   11,287.1   synth-trial.rst
+place-0        2026-12-19 working placement  +9.0     0        n/a  n/a      n/a   not kept   place-first.rst
+place-1        2026-12-20 a00b662 placement  +80.0    0        n/a  n/a      n/a   5,541.1    place-first.rst
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
