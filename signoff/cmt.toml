@@ -168,3 +168,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY get the same zero-wait OKAY and NONSEQ and SEQ the same access, so the slave reads only bit 1 of HTRANS"
