@@ -194,6 +194,28 @@ stage_paths tree
 # Sign-off wants a buffer between every switching port and its logic. The
 # repairs below keep these.
 buffer_ports -inputs -outputs -buffer_cell $kit(PORT_DRIVER)
+
+# buffer_ports passes over an input whose loads include asynchronous clear
+# pins (the core reset), so any input that still meets logic gets its buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in {clk_core hclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $kit(PORT_DRIVER)} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]_port
+  puts "CTS: input [$bterm getName] meets logic, buffered"
+  insert_buffer -buffer_cell $kit(PORT_DRIVER) -net [$net getName] -buffer_name $name -net_name $name
+}
 repair_design
 repair_timing -setup -setup_margin [setup_margin cts]
 repair_timing -hold -hold_margin [hold_margin cts] -setup_margin [setup_margin cts] \
