@@ -314,8 +314,24 @@ neither padded nor cut. Both trial syntheses are recorded in
 ``runs/synth-trial.rst``, and the cell count and cell area stated here are
 fixed from the measurement at RTL freeze.
 
-The locked sign-off figure ``cells`` (96,000) bounds the synthesized
-netlist, which may reach 1.5 times that figure.
+The measured sizes at 512 entries are given in the table below, from the
+whole run ``full-1`` of commit ``a00b662`` (``runs/runs.rst``). The final
+count of 48,405 instances lies within 1% of the planned 48,000, so
+``ROB_ENTRIES`` stays at 512 and the plan needs no correction. About 5,400
+of the instances are hold buffers, mostly behind the input ports, whose
+minimum external delay is 0.
+
+============================================ =========
+Stage                                        Instances
+============================================ =========
+synthesized netlist (6,378 registers)        35,534
+placed, with scan flops and port repair      39,234
+routed and finished, with tree and hold      48,405
+============================================ =========
+
+Instances count cells and macros without taps, fill and decap. The locked
+sign-off figure ``cells`` (96,000) bounds the synthesized netlist, which
+may reach 1.5 times that figure.
 
 6 Floorplan
 ===========
