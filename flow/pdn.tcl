@@ -172,7 +172,9 @@ foreach strap [lsort -real -index 0 $placed] {
 # Stacks take the 0.114 um cut pitch that M8 to M9 needs, which also clears
 # the V6 spacing that 0.078 um would keep
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# M7 allows no shape wider than 0.64 um across its direction, so the stacks
+# keep M7 at its minimum width under the 1.6 um straps
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M7}
 
 # ------------------------------------------------------------------------------
 #  SRAM supply pins
