@@ -7,7 +7,9 @@ Runs
 ====
 
 Each run that decided something is listed in the table below, with its
-record named in the last column. Synthesis slacks are the ideal figures of
+record named in the last column. Sign-off rows give the worst setup slack
+at SS and hold slack at FF of the whole run, the overflow of the flow's
+global route and the DRC markers of the sign-off deck. Synthesis slacks are the ideal figures of
 the synthesis report (ideal clocks, wires by fan-out, no repair); the
 record gives the estimate of the layout beside them. Synthesis times no
 hold, and has no overflow or DRC count. Areas are standard-cell areas
@@ -25,6 +27,8 @@ synth-512      2026-12-19 514c7a5 synthesis  -32      -174     n/a  n/a      n/a
 synth-384      2026-12-19 514c7a5 synthesis  -49      -600     n/a  n/a      n/a   11,287.1   synth-trial.rst
 place-0        2026-12-19 working placement  +9.0     0        n/a  n/a      n/a   not kept   place-first.rst
 place-1        2026-12-20 a00b662 placement  +80.0    0        n/a  n/a      n/a   5,541.1    place-first.rst
+full-1         2026-12-20 a00b662 sign-off   +90      0        +6.6 0        1,406 not kept   full-1.rst
+grid-1         2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  0        25    6,317.2    full-1.rst
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs

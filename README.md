@@ -28,13 +28,57 @@ The design is **not signed off**. The table gives each target against the
 latest measurement, with the commit and the run behind it. Runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
-RESULTS_TABLE
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +90 ps | full-1 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +6.6 ps (FF) | full-1 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +243 ps setup at SS | full-1 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | rst_core_n had no port buffer; buffered since `4c352aa` | full-1 | fixed, to confirm |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-1 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | full-1 (bench) | met |
+| Instances (no fill, taps or decap) | about 48,000 | 48,405 | full-1 | met |
+| SLVT share of instances | at most 25% | 2.2% (1,057) | full-1 | met |
+| Starting utilization | 50% | 48.8% at floorplan, 52.8% final | checks on grid-1 | met |
+| Outline | 3:2, long side north | core 197.6 x 131.8 um | full-1 | met |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passed | full-1 | met |
+| Static IR drop per rail | at most 2% | 2.27% VDD, 2.07% VSS | full-1 | open |
+| DRC | no rule beyond a stock block's | M7.W.2: 1,406 markers, 25 after the grid fix | full-1, grid-1 | open |
+| Router's checker | no marker | 0 (full-1); 4 on M2 after the grid fix | full-1, grid-1 | open |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | full-1 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 5.34% (M4) | checks on grid-1 | open |
+| Scan chains | 16 chains shift | 16 of 16 | checks on grid-1 | met |
+| Control outputs after reset, four states | none unknown | 0 | checks on grid-1 | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.2% | fn-1 | met |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | full-1 | met |
+
+The runs are these. `full-1` is `make signoff` from a clean clone of commit
+`a00b662` (synthesis to GDS and the whole `signoff run`). `grid-1` is the
+layout rebuilt at commit `f4f8dcc` after the grid fix, checked with
+`signoff run --only drc,grid,routing,power,ir`, and the project's own checks
+ran on that layout (`make checks`). `fn-1` is `signoff run --only
+lock,design,bench,coverage,mutants` at commit `0885730`. Timing figures rest
+on the SRAMs' typical-only views with a 10% derate, and power and IR drop on
+their abstract models, so both are estimates.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 ## Status
 
-STATUS_TEXT
+The RTL, the reference model and the self-checking testbench are complete
+at full size (512 entries, all eight SRAMs, both clocks, both modes, scan and
+clock gating). The bench's twelve runs pass in the simulator, coverage and
+mutants meet their bars, and the placed, scan-stitched netlist is proved
+equal to the RTL in CI. The flow runs from synthesis to a routed, filled GDS
+in about ten minutes, and the first whole sign-off run met timing in both
+modes at every corner, LVS and equivalence. The design is not signed off:
+static IR drop at the payload SRAMs, a maximum-width DRC rule in the SRAM
+supply stacks, four router markers, the layer RC correlation and the
+run record are open, and the clock, constraint and exception checks of the
+whole run are recorded in [runs/full-1.rst](runs/full-1.rst). RTL freeze has
+not been declared.
+
+Flat timing across a hierarchy does not apply: the block is one flat level,
+so its own timing is the whole of it.
 
 ## Using the repository
 
