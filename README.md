@@ -18,9 +18,10 @@ to GDS, the sign-off configuration, the documents and the run records.
 
 ![Placed layout of cmt](doc/layout.png)
 
-The picture shows the placed block: the checkpoint SRAMs along the north edge
-as two facing pairs with their channel logic between them, the payload SRAMs
-on the west side and the status array in the centre.
+The picture shows the placed block at commit `f4f8dcc`, drawn by `make
+layout-picture` from the placed DEF: the checkpoint SRAMs along the north
+edge as two facing pairs with their channel logic between them, the payload
+SRAMs on the west side and the status array in the centre.
 
 ## Targets and measured results
 
