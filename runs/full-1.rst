@@ -50,8 +50,9 @@ over an hour a mode. The early run of CI passes sdc, constrained and
 exceptions on the placed DEF, and an earlier run of the clocks check on a
 routed layout of the same flow passed 16 of 16 items (skew 31.5 ps, port
 registers at most 17.1 ps from the mean arrival, clock-pin slew 41.8 ps at
-TT). The verdicts of this run for those four checks were not available
-when the record was written, so they are left open here.
+TT). The run had reached 835 of 1,911 ports of the func census after an
+hour, so it was stopped with those four checks unfinished. They stand open
+in ``signoff/pending``, and a check that did not finish counts as failed.
 
 2 Timing
 ========
