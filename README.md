@@ -34,6 +34,8 @@ latest measurement, with the commit and the run behind it. Runs are listed in
 | clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +90 ps | full-1 | met |
 | Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +6.6 ps (FF) | full-1 | met |
 | Scan shift mode, both clocks at 100 MHz | slack at least 0 | +243 ps setup at SS | full-1 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | not finished in full-1 (an earlier run of the check passed, 17.1 ps at most) | full-1 | open |
+| Port budgets, constraints, exceptions | the locked budgets | early run passes on the placed DEF; not finished in full-1 | CI, full-1 | open |
 | Slew, capacitance, port buffers | Liberty and SDC limits | rst_core_n had no port buffer; buffered since `4c352aa` | full-1 | fixed, to confirm |
 | Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-1 (bench) | met |
 | Recovery loop without contention | at most 6 cycles | 5 | full-1 (bench) | met |
