@@ -52,7 +52,8 @@ latest measurement, with the commit and the run behind it. Runs are listed in
 | Scan chains | 16 chains shift | 16 of 16 | checks on grid-1 | met |
 | Control outputs after reset, four states | none unknown | 0 | checks on grid-1 | met |
 | Coverage of lines and branches | at least 90% | 99.1% and 98.2% | fn-1 | met |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 19 of 20 | full-1 | met |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | CI at `3e7c188` | met |
+| Setup margin per stage | no endpoint that meets its margin at global routing fails after extraction | 0 escapes at a 10 ps margin | checks on grid-1 | met |
 
 The runs are these. `full-1` is `make signoff` from a clean clone of commit
 `a00b662` (synthesis to GDS and the whole `signoff run`). `grid-1` is the
