@@ -459,9 +459,23 @@ apart. The M8 straps use the same 40 um pitch.
 
 The SRAMs load the straps above them harder than cells do, about 92 uA/um
 along a checkpoint SRAM and 64 uA/um along a payload column. Each checkpoint
-SRAM therefore carries two straps of each net, and the two straps over each
-payload column are 3 um wide. No strap then drops more than about 10% above
-a regular one.
+SRAM therefore carries two straps of each net, and each payload column
+carries straps of both nets.
+
+7.3 As built and measured
+-------------------------
+
+The grid as built differs from the bound above. A drop estimate at
+placement gave 2.8% on the rails at 40 um per net, so the M9 straps are 1.6
+um wide at 20 um per net, placed from the floorplan over every channel, gap
+and payload SRAM. M8 carries straps only over the SRAMs, at 12 um, because
+an M8 strap along the rows would cut the other net's rails off their M9
+stacks. The first sign-off power of the workload (check run ``grid-1`` in
+``runs/full-1.rst``) is 63 mW, of which 48 mW is in the SRAMs by their
+Liberty views and the given macro powers, against the 33 mW assumed above.
+The static drop is then 2.27% on VDD and 2.07% on VSS, at the payload SRAM
+nearest the south-west corner, which is over the limit and stands open.
+Both figures rest on the SRAMs' abstract models and are estimates.
 
 8 Scan and clock gating
 =======================
