@@ -146,6 +146,15 @@ fall in the same cycle, the read wins and the write is dropped, because the
 write belongs to the path being flushed. Rename must not reuse a snapshot
 slot that an unretired entry still names.
 
+After a core reset the unit holds no snapshot, and a restore of a slot that
+was never written would return an unknown map. Rename therefore writes the
+map it holds after reset into a snapshot slot of each thread, no later than
+the cycle in which it offers that thread's first group, and every entry up
+to the thread's first checkpointed entry names that slot. This reset
+snapshot is live like any other: the first checkpointed entry of the thread
+to retire releases it (section 2.4), so the release count never frees a
+slot that was not written.
+
 2.4 Retire and restore (north)
 ------------------------------
 
@@ -170,6 +179,14 @@ A retire pulse reports the oldest ``rn_retire_count`` entries of the
 thread, which leave the reorder buffer. Each retired checkpointed entry
 releases the previous snapshot of its thread, and ``rn_retire_release``
 counts them so that rename can free those slots.
+
+A retire pulse carries one thread. A done serializing entry retires alone
+and goes ahead of the retire turn: its pulse, with a count of 1 and a
+release of 1 if it is checkpointed, takes the cycle, and a group of the
+other thread that could have retired in that cycle retires in a later one.
+Where both threads have such an entry in one cycle, thread 0's goes first.
+Every retirement is reported by a retire pulse, and a restore pulse
+implies none.
 
 A restore pulse comes in the same cycle as the redirect of the same
 recovery. The thread's entries from ``rn_restore_entry`` onwards are
@@ -232,6 +249,14 @@ base plus the trap cause times 64 bytes, modulo 2^48. Fault causes are 0 to
 
 Interrupt lines are levels, sampled every cycle. A line is pending while it
 is high, and the device holds it until software clears it at the source.
+The unit latches no request: ``IRQ_PENDING`` shows the lines as last
+sampled, and there is no pending bit for the unit or software to clear.
+Taking an interrupt clears the thread's interrupt enable (section 5.3), so
+a line that is still high is not taken again until software sets the
+enable. The handler clears the source before it sets the enable, and a
+line still high at that point is taken again. A pulse that falls before it
+is taken, while its line is masked, the enable is 0, the head holds it off
+or a recovery is in progress, is lost, so a pulse source is not supported.
 
 3 Recovery
 ==========
@@ -259,12 +284,25 @@ An interrupt of thread ``t`` is taken when all of the following hold:
   (``IRQ_PENDING & IRQ_MASK`` not zero),
 - the thread's interrupt enable is 1,
 - the thread holds at least one entry, and its head entry is neither
-  faulting nor serializing and done,
+  faulting nor serializing, whether it was dispatched as serializing or
+  marked so by a completion, and whether or not it is done,
 - no recovery of the thread is in progress.
 
 The lowest-numbered pending unmasked line is taken. The head entry need not
 be done. A thread with no entry takes no interrupt until an entry is
 dispatched to it.
+
+An interrupt never flushes a serializing entry at the head: it waits until
+that entry has retired (its serialize recovery included) or has been
+flushed by a fault. A serializing entry may read a device or change system
+state, and flushing it after it has run would run it twice. Rename and
+issue start a serializing entry's side effects only once it is its
+thread's head, so an interrupt flushes only entries that may run again. A
+thread that waits for an interrupt parks on an idle entry dispatched as an
+ordinary entry, with ``rn_disp_serialize`` clear, and never completed. The
+interrupt flushes it and saves its PC as the return PC. Its flags, which
+rename sets, stand in the trap record, so the handler can tell an idle
+entry and return past it.
 
 3.2 Outcomes
 ------------
@@ -420,17 +458,20 @@ there is none. After reset STATUS reads 0.
 Registers of 48 bits (VBASE, TRAP_PC, TRAP_ADDR, RETIRED) are split in two
 halves, and are read and written low half first so that no access tears.
 
-- A write to VBASE_LO of either thread stores the data in the write
-  staging register and changes nothing else. A write to VBASE_HI writes
-  all 48 bits of that thread's base, the low half from the staging
-  register.
-- A read of a ``_LO`` half captures the register's high half in a read
-  staging register, tagged with that register. A read of the ``_HI`` half of
-  the tagged register returns the captured value and clears the tag. A read
-  of any other ``_HI`` half returns the live value.
+- A write to VBASE_LO of thread ``t`` stores the data in thread ``t``'s
+  write staging register and changes nothing else. A write to VBASE_HI of
+  thread ``t`` writes all 48 bits of that thread's base, the low half from
+  that thread's write staging register.
+- A read of a ``_LO`` half of thread ``t`` captures the register's high half
+  in thread ``t``'s read staging register, tagged with that register. A read
+  of the ``_HI`` half of the tagged register returns the captured value and
+  clears the tag. A read of any other ``_HI`` half returns the live value.
 
-There is one write staging register and one read staging register for the
-whole block. Both are cleared by a core reset.
+Each thread's register set has its own write staging register and its own
+read staging register, chosen by the register's address. The accesses of
+one thread's handler never change the other thread's staging registers, so
+the two handlers may interleave their halves over the one AHB port. Every
+staging register is cleared by a core reset.
 
 5.3 Hardware and software on one register
 -----------------------------------------

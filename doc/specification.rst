@@ -165,7 +165,7 @@ Sizes follow the parameter ``ROB_ENTRIES`` (section 5).
    * - Core registers
      - ``csr_core``
      - Vector bases, masks, trap record, retire and recovery counters, wide
-       register staging.
+       register staging for each thread.
    * - AHB slave
      - ``ahb_slave``, ``cdc_handshake``
      - AHB-Lite protocol on ``hclk`` with wait states during the crossing.
@@ -206,6 +206,15 @@ that thread's retirement in the same cycle and freezes its head until the
 restore has gone out, so no entry is both retired and flushed. Because the
 check does not wait for the retire turn, a thread whose head faults is
 recovered even while the other thread retires at full rate.
+
+The retire output carries one thread a cycle. A done serializing entry is
+retired by its recovery and reported ahead of the turn, with a count of 1,
+in a cycle in which the other thread's group waits, so no retirement goes
+unreported. An interrupt is never decided while the head is a serializing
+entry, done or not: the entry may have read a device or changed system
+state, so it must retire and not run again. A thread that waits for an
+interrupt parks on an ordinary entry that is never completed
+(``doc/interface.rst``, section 3.1).
 
 The recovery needs the payload (PC and checkpoint ID) of the frozen head.
 Each thread keeps a copy of its head payload tagged with the entry index.
@@ -253,6 +262,12 @@ meet on a single-port SRAM. The read wins and the write is dropped, since
 it belongs to the path being flushed. A dispatch group holds at most one
 checkpointed entry, because only one snapshot write per cycle fits the
 single-port SRAMs.
+
+No snapshot exists after a core reset until rename writes one. Rename
+writes its reset map into a slot of each thread before the thread's first
+group, and the entries before the first branch name it, so a fault,
+serialize or interrupt recovery on those entries restores a written map,
+and the first branch to retire releases a slot that exists.
 
 4 Memories
 ==========
