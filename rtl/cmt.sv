@@ -124,6 +124,7 @@ module cmt #(
   logic [5:0]             retire_count;
   logic [1:0]             head_fault;
   logic [1:0]             head_serialize_done;
+  logic [1:0]             head_stop;
 
   // recovery control
   logic [1:0]             decide;
@@ -256,6 +257,7 @@ module cmt #(
     .head                (head),
     .head_fault          (head_fault),
     .head_serialize_done (head_serialize_done),
+    .head_stop           (head_stop),
     .retire_count        (retire_count),
     .retire_clear        (retire_clear),
     .rn_retire_valid     (rn_retire_valid),
@@ -350,6 +352,7 @@ module cmt #(
     .occupancy           (occupancy),
     .head_fault          (head_fault),
     .head_serialize_done (head_serialize_done),
+    .head_stop           (head_stop),
     .irq_valid           (irq_valid),
     .irq_line            (irq_line),
     .tracker_cause       (tracker_cause),

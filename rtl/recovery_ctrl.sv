@@ -15,6 +15,7 @@ module recovery_ctrl #(
   input  logic [17:0]  occupancy,
   input  logic [1:0]   head_fault,
   input  logic [1:0]   head_serialize_done,
+  input  logic [1:0]   head_stop,
 
   // interrupts
   input  logic [1:0]   irq_valid,
@@ -104,7 +105,10 @@ module recovery_ctrl #(
     assign occupied[thread]         = occupancy[9*thread +: 9] != 9'd0;
     assign decide_fault[thread]     = ~busy_q[thread] & head_fault[thread];
     assign decide_serialize[thread] = ~busy_q[thread] & ~head_fault[thread] & head_serialize_done[thread];
-    assign decide_interrupt[thread] = ~busy_q[thread] & ~head_fault[thread] & ~head_serialize_done[thread]
+
+    // A faulting or serializing head, done or not, holds an interrupt off. A
+    // serializing entry may already have run, and a flush would run it again.
+    assign decide_interrupt[thread] = ~busy_q[thread] & ~head_stop[thread]
                                     & irq_valid[thread] & occupied[thread];
     assign decide[thread]           = decide_fault[thread] | decide_serialize[thread]
                                     | decide_interrupt[thread];

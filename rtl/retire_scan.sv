@@ -34,6 +34,7 @@ module retire_scan #(
   output logic [15:0]            head,
   output logic [1:0]             head_fault,
   output logic [1:0]             head_serialize_done,
+  output logic [1:0]             head_stop,
 
   // this cycle's retirement
   output logic [5:0]             retire_count,
@@ -118,6 +119,7 @@ module retire_scan #(
     logic [3:0]      bank_checkpoint;
     logic [3:0]      bank_fault;
     logic [3:0]      bank_serialize_done;
+    logic [3:0]      bank_stop;
     logic [3:0]      bank_clear;
     logic [3:0]      low_select;
     logic [3:0]      chain;
@@ -150,12 +152,14 @@ module retire_scan #(
       logic [ROWS-1:0] checkpoint_bank;
       logic [ROWS-1:0] fault_bank;
       logic [ROWS-1:0] serialize_done_bank;
+      logic [ROWS-1:0] stop_bank;
 
       for (genvar row = 0; row < ROWS; row++) begin : g_row
         assign retirable_bank[row]      = retirable[BASE + 4*row + bank];
         assign checkpoint_bank[row]     = checkpoint[BASE + 4*row + bank];
         assign fault_bank[row]          = fault[BASE + 4*row + bank];
         assign serialize_done_bank[row] = serialize_done[BASE + 4*row + bank];
+        assign stop_bank[row]           = stop[BASE + 4*row + bank];
       end
 
       if (bank < 3) begin : g_wrap
@@ -228,6 +232,7 @@ module retire_scan #(
       assign bank_checkpoint[bank]     = |(checkpoint_bank & select_q);
       assign bank_fault[bank]          = |(fault_bank & select_q);
       assign bank_serialize_done[bank] = |(serialize_done_bank & select_q);
+      assign bank_stop[bank]           = |(stop_bank & select_q);
       assign bank_clear[bank]          = retiring[thread] & chain[bank];
 
       for (genvar row = 0; row < ROWS; row++) begin : g_clear
@@ -261,6 +266,7 @@ module retire_scan #(
 
     assign head_fault[thread]          = |(bank_fault & low_select);
     assign head_serialize_done[thread] = |(bank_serialize_done & low_select);
+    assign head_stop[thread]           = |(bank_stop & low_select);
     assign head_checkpoint[thread]     = |(bank_checkpoint & low_select);
 
     assign has_retire[thread]            = |(bank_retirable & low_select) & ~retire_block[thread];
