@@ -108,18 +108,22 @@ module csr_core #(
   logic       high_half_read;
   logic [1:0] wide_kind;
 
+  // The kind comes from the word alone, so the access check stays off the
+  // path from the address to the read data.
+  always_comb begin
+    case (word)
+      VBASE_LO,     VBASE_HI:     wide_kind = WIDE_VBASE;
+      TRAP_PC_LO,   TRAP_PC_HI:   wide_kind = WIDE_TRAP_PC;
+      TRAP_ADDR_LO, TRAP_ADDR_HI: wide_kind = WIDE_TRAP_ADDR;
+      RETIRED_LO,   RETIRED_HI:   wide_kind = WIDE_RETIRED;
+      default:                    wide_kind = WIDE_VBASE;
+    endcase
+  end
+
   always_comb begin
     low_half_read  = 1'b0;
     high_half_read = 1'b0;
-    wide_kind      = WIDE_VBASE;
     if (read_access && thread_page) begin
-      case (word)
-        VBASE_LO,     VBASE_HI:     wide_kind = WIDE_VBASE;
-        TRAP_PC_LO,   TRAP_PC_HI:   wide_kind = WIDE_TRAP_PC;
-        TRAP_ADDR_LO, TRAP_ADDR_HI: wide_kind = WIDE_TRAP_ADDR;
-        RETIRED_LO,   RETIRED_HI:   wide_kind = WIDE_RETIRED;
-        default:                    wide_kind = WIDE_VBASE;
-      endcase
       case (word)
         VBASE_LO, TRAP_PC_LO, TRAP_ADDR_LO, RETIRED_LO: low_half_read  = 1'b1;
         VBASE_HI, TRAP_PC_HI, TRAP_ADDR_HI, RETIRED_HI: high_half_read = 1'b1;
@@ -130,18 +134,18 @@ module csr_core #(
 
   // write strobes
   logic       write_scratch;
-  logic       write_staging;
+  logic [1:0] write_staging;
   logic [1:0] write_vbase;
   logic [1:0] write_mask;
   logic [1:0] write_enable;
 
   always_comb begin
     write_scratch = write_access && global_page && (word == SCRATCH);
-    write_staging = write_access && thread_page && (word == VBASE_LO);
     for (int index = 0; index < 2; index++) begin
-      write_vbase[index]  = write_access && thread_page && (thread == index[0]) && (word == VBASE_HI);
-      write_mask[index]   = write_access && thread_page && (thread == index[0]) && (word == IRQ_MASK);
-      write_enable[index] = write_access && thread_page && (thread == index[0]) && (word == IRQ_ENABLE);
+      write_staging[index] = write_access && thread_page && (thread == index[0]) && (word == VBASE_LO);
+      write_vbase[index]   = write_access && thread_page && (thread == index[0]) && (word == VBASE_HI);
+      write_mask[index]    = write_access && thread_page && (thread == index[0]) && (word == IRQ_MASK);
+      write_enable[index]  = write_access && thread_page && (thread == index[0]) && (word == IRQ_ENABLE);
     end
   end
 
@@ -150,9 +154,7 @@ module csr_core #(
   // ==========================================================================
 
   logic        scratch_clock;
-  logic        staging_clock;
   logic [31:0] scratch;
-  logic [31:0] write_staging_data;
 
   clock_gate u_scratch_gate (
     .clk     (clk),
@@ -166,22 +168,6 @@ module csr_core #(
       scratch <= '0;
     end else begin
       scratch <= req_wdata;
-    end
-  end
-
-  // write staging, low half of a vector base
-  clock_gate u_staging_gate (
-    .clk     (clk),
-    .en      (write_staging || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (staging_clock)
-  );
-
-  always_ff @(posedge staging_clock) begin
-    if (!rst_n) begin
-      write_staging_data <= '0;
-    end else begin
-      write_staging_data <= req_wdata;
     end
   end
 
@@ -226,6 +212,7 @@ module csr_core #(
 
   for (genvar index = 0; index < 2; index++) begin : g_thread
 
+    logic [31:0] write_staging_data;
     logic [47:0] vbase_reg;
     logic [7:0]  mask_reg;
     logic [6:0]  cause_reg;
@@ -239,6 +226,7 @@ module csr_core #(
     logic trap_here;
     logic retire_here;
     logic recovery_here;
+    logic staging_clock;
     logic vbase_clock;
     logic mask_clock;
     logic trap_clock;
@@ -248,6 +236,22 @@ module csr_core #(
     assign trap_here     = trap_valid && (trap_thread == index[0]);
     assign retire_here   = retire_valid_reg && (retire_thread_reg == index[0]);
     assign recovery_here = recovery_valid_reg && (recovery_thread_reg == index[0]);
+
+    // write staging, low half of the vector base
+    clock_gate u_staging_gate (
+      .clk     (clk),
+      .en      (write_staging[index] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (staging_clock)
+    );
+
+    always_ff @(posedge staging_clock) begin
+      if (!rst_n) begin
+        write_staging_data <= '0;
+      end else begin
+        write_staging_data <= req_wdata;
+      end
+    end
 
     // vector base, all 48 bits on the high-half write
     clock_gate u_vbase_gate (
@@ -365,15 +369,13 @@ module csr_core #(
   assign irq_enable = enable_value;
 
   // ==========================================================================
-  //  Read staging
+  //  Read staging, one per thread
   // ==========================================================================
 
-  logic        read_staging_clock;
-  logic        read_staging_valid;
-  logic [2:0]  read_staging_tag;
-  logic [15:0] read_staging_data;
-  logic [15:0] live_high_half;
-  logic        staged_hit;
+  logic [15:0]      live_high_half;
+  logic [1:0]       staged_match;
+  logic [1:0]       staged_hit;
+  logic [1:0][15:0] read_staging_value;
 
   always_comb begin
     case (wide_kind)
@@ -384,32 +386,44 @@ module csr_core #(
     endcase
   end
 
-  assign staged_hit = high_half_read && read_staging_valid && (read_staging_tag == {thread, wide_kind});
+  // high half captured by a low-half read, tagged with its register
+  for (genvar index = 0; index < 2; index++) begin : g_read_staging
+    logic        capture;
+    logic        staging_clock;
+    logic        valid_reg;
+    logic [1:0]  tag_reg;
+    logic [15:0] data_reg;
 
-  clock_gate u_read_staging_gate (
-    .clk     (clk),
-    .en      (low_half_read || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (read_staging_clock)
-  );
+    assign capture                   = low_half_read && (thread == index[0]);
+    assign staged_match[index]       = valid_reg && (tag_reg == wide_kind);
+    assign staged_hit[index]         = high_half_read && (thread == index[0]) && staged_match[index];
+    assign read_staging_value[index] = data_reg;
 
-  always_ff @(posedge read_staging_clock) begin
-    if (!rst_n) begin
-      read_staging_tag  <= '0;
-      read_staging_data <= '0;
-    end else begin
-      read_staging_tag  <= {thread, wide_kind};
-      read_staging_data <= live_high_half;
+    clock_gate u_read_staging_gate (
+      .clk     (clk),
+      .en      (capture || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (staging_clock)
+    );
+
+    always_ff @(posedge staging_clock) begin
+      if (!rst_n) begin
+        tag_reg  <= '0;
+        data_reg <= '0;
+      end else begin
+        tag_reg  <= wide_kind;
+        data_reg <= live_high_half;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_staging_valid <= 1'b0;
-    end else if (low_half_read) begin
-      read_staging_valid <= 1'b1;
-    end else if (staged_hit) begin
-      read_staging_valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_reg <= 1'b0;
+      end else if (capture) begin
+        valid_reg <= 1'b1;
+      end else if (staged_hit[index]) begin
+        valid_reg <= 1'b0;
+      end
     end
   end
 
@@ -441,7 +455,7 @@ module csr_core #(
         RECOVERIES:   read_value = recoveries_value[thread];
         STATUS:       read_value = {3'd0, recovering[thread], 3'd0, stop_distance[9*thread +: 9], 7'd0, occupancy[9*thread +: 9]};
         VBASE_HI, TRAP_PC_HI, TRAP_ADDR_HI, RETIRED_HI:
-                      read_value = {16'd0, staged_hit ? read_staging_data : live_high_half};
+                      read_value = {16'd0, staged_match[thread] ? read_staging_value[thread] : live_high_half};
         default:      read_value = '0;
       endcase
     end
