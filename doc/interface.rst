@@ -297,7 +297,11 @@ that entry has retired (its serialize recovery included) or has been
 flushed by a fault. A serializing entry may read a device or change system
 state, and flushing it after it has run would run it twice. Rename and
 issue start a serializing entry's side effects only once it is its
-thread's head, so an interrupt flushes only entries that may run again. A
+thread's head, so an interrupt flushes only entries that may run again.
+The hold-off reads the head's status bits, so an entry with side effects
+must be dispatched with ``rn_disp_serialize`` set. A completion's
+``cp_restart`` reaches the head's status two cycles after it is at the
+ports, and an interrupt decided in between flushes that entry. A
 thread that waits for an interrupt parks on an idle entry dispatched as an
 ordinary entry, with ``rn_disp_serialize`` clear, and never completed. The
 interrupt flushes it and saves its PC as the return PC. Its flags, which
