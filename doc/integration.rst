@@ -85,10 +85,16 @@ interrupts are to the west and AHB to the east, both on M4 and M6. The
 north edge is dense, so rename's ports should face it directly.
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps. The
-parent feeds them from above, from its bump layer or its own grid.
-Sign-off feeds the grid at points on the M9 straps, and their positions are
-given with the routed layout. The grid was sized for the spacing of feed
-points along each strap that the specification gives in section 7.2.
+parent feeds them from above with horizontal supply straps of its own,
+VDD and VSS alternating every 10 um, so that each net has a strap every
+20 um. VDD straps cross the block at y = 10 + 20k um and VSS straps at
+y = 20 + 20k um, counted from the block's lower edge. The parent lands a
+via array on each M9 strap of the same net that it crosses, and these
+crossings are the feed points. Sign-off feeds the grid at exactly these
+points, listed in ``signoff/cmt.sources.toml``, which
+``flow/power_sources.py`` writes from the final DEF. A parent that feeds
+the block more sparsely adds drop along the M9 straps, at about 0.25 ohm
+per um of strap.
 
 The static drop limit of 2% per rail covers the whole path from the bumps
 to the cells. The drops of the levels of a hierarchy add, so the limit is

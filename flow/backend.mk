@@ -15,9 +15,10 @@ LAYER_MAP     = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
 
-FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds
+SOURCES     = signoff/cmt.sources.toml
+FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds $(FINAL_DIR)/sources.pass
 
-.PHONY: cts route finish eco final
+.PHONY: cts route finish eco final sources
 
 # $(call backend_run,SCRIPT,STAGE_DIR,INPUT_DB,MORE_ENV)
 define backend_run
@@ -98,5 +99,16 @@ $(FINAL_DIR)/cmt.gds: $(FINAL_DIR)/cmt.def flow/gds.py
 	    --gds $(TECH)/gds.txt --top cmt --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
 	    || { cat $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(FINAL_DIR)/gds.log
+
+# Parent feed points on the M9 straps. Sign-off reads the committed list, so
+# it must equal the one written from the final DEF.
+sources: $(FINAL_DIR)/cmt.def
+	python3 flow/power_sources.py --def $< --out $(SOURCES)
+
+$(FINAL_DIR)/sources.pass: $(FINAL_DIR)/cmt.def $(SOURCES) flow/power_sources.py
+	python3 flow/power_sources.py --def $< --out $(FINAL_DIR)/sources.toml
+	@diff -u $(SOURCES) $(FINAL_DIR)/sources.toml \
+	    || { echo "$(SOURCES) differs from the final DEF: run make sources and commit it"; exit 1; }
+	touch $@
 
 final: $(FINAL_FILES)

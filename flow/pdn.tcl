@@ -25,6 +25,14 @@ set strap_pitch   20.0
 set pair_distance 4.4
 set strap_clear   6.0
 
+# Each M4 supply pin of a payload SRAM reaches M9 through a single V5 cut, so
+# a narrow SRAM gets two straps of each net, close to its centre. Channels
+# wider than split_gap get two pairs, since rails reach 10 um from one pair.
+set narrow_width  0.96
+set narrow_pitch  1.9
+set split_gap     16.0
+set edge_shift    3.0
+
 # ------------------------------------------------------------------------------
 #  M9 positions from the floorplan
 # ------------------------------------------------------------------------------
@@ -67,7 +75,7 @@ set pairs {}
 foreach macro $pdn_macros {
   lassign $macro inst x0 y0 x1 y1
   if {$x1 - $x0 < 10.0} {
-    lappend pairs [list [expr {($x0 + $x1) / 2}] 0]
+    lappend pairs [list [expr {($x0 + $x1) / 2}] 0 narrow]
   }
   foreach side {1 -1} {
     set edge [expr {$side > 0 ? $x1 : $x0}]
@@ -83,26 +91,45 @@ foreach macro $pdn_macros {
     }
     set core_edge [expr {$side > 0 ? $core_right : $core_left}]
     if {$neighbour ne "" && abs($neighbour - $edge) < $gap_limit} {
-      if {$side > 0} {
-        lappend pairs [list [expr {($edge + $neighbour) / 2}] 0]
+      set gap [expr {$neighbour - $edge}]
+      if {$side > 0 && $gap > $split_gap} {
+        lappend pairs [list [expr {$edge + $gap / 4}] 0 pair]
+        lappend pairs [list [expr {$edge + 3 * $gap / 4}] 0 pair]
+      } elseif {$side > 0} {
+        lappend pairs [list [expr {$edge + $gap / 2}] 0 pair]
       }
     } elseif {abs($core_edge - $edge) > $strap_clear} {
-      lappend pairs [list [expr {$edge + $side * ($pair_distance / 2 + $strap_width)}] $side]
+      lappend pairs [list [expr {$edge + $side * ($pair_distance / 2 + $strap_width)}] $side pair]
     }
   }
 }
 
-# Straps keep a pair distance apart, an edge pair giving way outward
+# Straps keep a pair distance apart. Edge pairs come last and give way
+# outward by up to edge_shift, or are left out where a channel pair is near.
+set pairs [lsort -real -index 0 [lsort -unique $pairs]]
+set ordered [concat [lsearch -all -inline -index 1 -exact $pairs 0] \
+                    [lsearch -all -inline -index 1 -not -exact $pairs 0]]
 set straps {}
-foreach pair [lsort -real -index 0 [lsort -unique $pairs]] {
-  lassign $pair center side
-  set step [expr {$side == 0 ? 0.0 : $side * 0.1}]
-  while {$step != 0.0 && !([strap_is_clear $straps [expr {$center - $pair_distance / 2}] $pair_distance] \
+foreach pair $ordered {
+  lassign $pair center side kind
+  if {$kind eq "narrow"} {
+    foreach offset {-1.5 -0.5 0.5 1.5} net {VDD VSS VDD VSS} {
+      lappend straps [list [expr {$center + $offset * $narrow_pitch}] $net $narrow_width]
+    }
+    continue
+  }
+  set step  [expr {$side * 0.1}]
+  set shift 0.0
+  while {$side != 0 && !([strap_is_clear $straps [expr {$center - $pair_distance / 2}] $pair_distance] \
          && [strap_is_clear $straps [expr {$center + $pair_distance / 2}] $pair_distance])} {
     set center [expr {$center + $step}]
+    set shift  [expr {$shift + 0.1}]
   }
-  lappend straps [list [expr {$center - $pair_distance / 2}] VDD]
-  lappend straps [list [expr {$center + $pair_distance / 2}] VSS]
+  if {$shift > $edge_shift} {
+    continue
+  }
+  lappend straps [list [expr {$center - $pair_distance / 2}] VDD $strap_width]
+  lappend straps [list [expr {$center + $pair_distance / 2}] VSS $strap_width]
 }
 
 # Each net is filled in separately wherever its straps lie more than a pitch apart
@@ -121,7 +148,7 @@ foreach net {VDD VSS} {
       set x [expr {$low + $index * ($high - $low) / ($count + 1)}]
       set x [nearest_clear $placed $x $strap_clear [expr {$strap_pitch / 4}]]
       if {$x ne "" && $x > $core_left + $strap_width && $x < $core_right - $strap_width} {
-        lappend placed [list $x $net]
+        lappend placed [list $x $net $strap_width]
       }
     }
   }
@@ -143,7 +170,7 @@ foreach macro $pdn_macros {
       foreach x [list [expr {$center + $step}] [expr {$center - $step}]] {
         if {!$crossed && $x - $strap_width > $x0 && $x + $strap_width < $x1 \
             && [strap_is_clear $placed $x $strap_clear]} {
-          lappend placed [list $x $net]
+          lappend placed [list $x $net $strap_width]
           set crossed 1
         }
       }
@@ -164,8 +191,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 set far_pitch [expr {2 * ($core_right - $core_left)}]
 foreach strap [lsort -real -index 0 $placed] {
-  lassign $strap x net
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $far_pitch \
+  lassign $strap x net width
+  add_pdn_stripe -grid core -layer M9 -width $width -pitch $far_pitch \
     -offset [expr {$x - $core_left}] -number_of_straps 1 -nets $net
 }
 
@@ -186,7 +213,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeregfile_128x64} -halo {1.0 0.5 1.0 0.5}
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $sram_strap_pitch \
   -offset 2.0 -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+# Five columns keep each M7 pad of these stacks under the 0.64 um width limit
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 5
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

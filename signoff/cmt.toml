@@ -2,7 +2,7 @@
 #  cmt.toml                        commit unit sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/cmt.limits.toml"
+include = ["signoff/cmt.limits.toml", "signoff/cmt.sources.toml"]
 design  = "design.json"
 
 # The port census of the timing audit reads some 1,900 ports against
