@@ -25,7 +25,7 @@ puts "ECO: setup $setup ps, hold $hold ps, $electrical electrical violations bef
 stage_report before
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  puts "ECO: nothing to repair, the routed block is written unchanged"
+  puts "ECO: timing and electrical rules need no repair"
 } else {
 
   # ----------------------------------------------------------------------------
@@ -56,6 +56,61 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   }
   check_antennas -report_file $result/antenna.rpt
 }
+
+# ------------------------------------------------------------------------------
+#  Router markers
+# ------------------------------------------------------------------------------
+
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# The router's checker runs again on the finished block. Nets at a marker lose
+# their wires and are routed again, the rest staying as they are.
+drt::check_drc -output_file $result/marker_drc.rpt
+set markers [marker_nets $result/marker_drc.rpt]
+for {set round 1} {[llength $markers] > 0 && $round <= 3} {incr round} {
+  puts "ECO: round $round reroutes [llength $markers] nets at router markers"
+  global_route -start_incremental
+  foreach net $markers {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $result/route_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+
+  drt::check_drc -output_file $result/marker_drc.rpt
+  set markers [marker_nets $result/marker_drc.rpt]
+}
+set file [open $result/marker_drc.rpt]
+set left [regexp -all -line {^violation type} [read $file]]
+close $file
+set file [open $result/summary.txt a]
+puts $file "eco            router DRC $left after marker repair"
+close $file
 
 # ------------------------------------------------------------------------------
 #  Views and extracted timing
