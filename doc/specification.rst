@@ -483,14 +483,31 @@ carries straps of both nets.
 The grid as built differs from the bound above. A drop estimate at
 placement gave 2.8% on the rails at 40 um per net, so the M9 straps are 1.6
 um wide at 20 um per net, placed from the floorplan over every channel, gap
-and payload SRAM. M8 carries straps only over the SRAMs, at 12 um, because
-an M8 strap along the rows would cut the other net's rails off their M9
-stacks. The first sign-off power of the workload (check run ``grid-1`` in
+and SRAM. M8 carries straps only over the SRAMs, at 12 um, because an M8
+strap along the rows would cut the other net's rails off their M9 stacks.
+The first sign-off power of the workload (check run ``grid-1`` in
 ``runs/full-1.rst``) is 63 mW, of which 48 mW is in the SRAMs by their
 Liberty views and the given macro powers, against the 33 mW assumed above.
-The static drop is then 2.27% on VDD and 2.07% on VSS, at the payload SRAM
-nearest the south-west corner, which is over the limit and stands open.
-Both figures rest on the SRAMs' abstract models and are estimates.
+
+With one strap of each net over a payload SRAM, the drop was 2.27% on VDD
+at that SRAM. Each of its M4 supply pins reaches M9 through a via stack
+with a single V5 cut, 1.6 um along the pin from where the SRAM draws its
+current, and that stack and pin carried most of the drop. Each payload SRAM
+now carries four straps 0.96 um wide, VDD and VSS alternating at 1.9 um
+around its centre, so each pin has two stacks of each net near the current.
+Each 20 um checkpoint channel carries two pairs, at a quarter and three
+quarters of its width, since its rails reached 10 um from a single pair.
+The SRAM stacks have at most four via columns, which keeps their M7 pads
+within the 0.64 um width rule and their M5 pads off an even multiple of
+the M5 width.
+
+Sign-off feeds the grid at the parent's feed points, every 20 um along each
+strap (``doc/integration.rst``, section 5). Check run ``grid-2``
+(``runs/full-2.rst``) measured 1.80% on VDD and 1.60% on VSS, both at
+the payload SRAMs, at 63.1 mW. This is within the 2% limit, but above the half share
+planned in section 7.2, so the chip grid is left 0.2% from its bumps to the
+feed points. Both figures rest on the SRAMs' abstract models and are
+estimates.
 
 8 Scan and clock gating
 =======================

@@ -13,7 +13,7 @@ ROUTE_THREADS = 8
 include tools/layout_options.mk
 LAYER_MAP     = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
+BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl flow/layer_rc.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
 
 SOURCES     = signoff/cmt.sources.toml
 FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds $(FINAL_DIR)/sources.pass

@@ -44,9 +44,11 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Clock wires run on the middle layers, far below the platform's 51 ohm/um
+# The platform's clock wires at 51 ohm/um lie far above the middle layers
+# that the tree uses. The table derived from this block's own extraction
+# gives M2 to M7 and the signal and clock wires.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/layer_rc.tcl
 
 set_dont_use $kit(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

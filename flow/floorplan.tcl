@@ -24,6 +24,9 @@ link_design cmt
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# Wire model of M2 to M7, derived from this block's own extraction
+source $::env(FLOW_DIR)/layer_rc.tcl
+
 # ------------------------------------------------------------------------------
 #  Outline
 # ------------------------------------------------------------------------------

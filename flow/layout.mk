@@ -40,7 +40,7 @@ CI_CHECKS     += check-floorplan check-floorplan-bad
 #  Floorplan
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(NETLIST) constraints/func.sdc \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/layer_rc.tcl $(NETLIST) constraints/func.sdc \
                    $(TECH)/tech.tcl
 
 $(STAMPS)/floorplan.sum: FORCE | $(NETLIST)
@@ -55,7 +55,7 @@ floorplan: $(FLOORPLAN_DIR)/cmt.odb
 #  Placement
 # ------------------------------------------------------------------------------
 
-PLACE_INPUTS = flow/place.tcl flow/scan.tcl $(FLOORPLAN_DIR)/cmt.odb constraints/func.sdc $(TECH)/tech.tcl
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/layer_rc.tcl $(FLOORPLAN_DIR)/cmt.odb constraints/func.sdc $(TECH)/tech.tcl
 
 $(STAMPS)/place.sum: FORCE | $(FLOORPLAN_DIR)/cmt.odb
 	$(call stamp,place,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(LAYOUT_ENV))

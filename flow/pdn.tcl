@@ -213,8 +213,9 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeregfile_128x64} -halo {1.0 0.5 1.0 0.5}
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $sram_strap_pitch \
   -offset 2.0 -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
-# Five columns keep each M7 pad of these stacks under the 0.64 um width limit
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 5
+# Four columns keep each M7 pad of these stacks under the 0.64 um width
+# limit, and the M5 pad off an even multiple of the M5 width (five would not)
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -13,6 +13,9 @@ foreach lib [concat $kit(LIBS_SS) $kit(MACRO_LIBS)] {
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Wire model of M2 to M7, derived from this block's own extraction
+source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use $kit(DONT_USE)
 
 # The scan enable is left free until the reports, so that its net gets a buffer tree
