@@ -675,15 +675,25 @@ given in the table below.
        contention, which must stay within the loop limit.
    * - serialize
      - Serializing entries, one right after a branch group. The entry
-       retires alone and fetch restarts at its restart PC.
+       retires alone and fetch restarts at its restart PC. A done
+       checkpointed serializing head of one thread swept around a group of
+       four done entries of the other, and against a thread that retires
+       four entries in each cycle. Its retire pulse (count 1, release 1)
+       goes ahead of the group, and thread 0's goes first when both heads
+       are done in one cycle.
    * - interrupt
      - An interrupt swept from 4 cycles before to 4 cycles after each of
-       these: the thread's retire turn, a fault completion and a done
-       serializing entry at the head. An
-       interrupt pending at the first dispatch after a flush, swept over
-       four cycles. An interrupt raised in each cycle of a fault recovery.
-       Every entry is retired or flushed, never both, and the fault's trap
-       record survives.
+       these: the thread's retire turn, a fault completion and the
+       completion of a serializing entry at the head. An interrupt pending
+       while a serializing head is not yet complete, taken only at the next
+       head after its serialize recovery. An idle entry that never
+       completes, flushed by an interrupt with its PC and flags in the trap
+       record. A level line held through its trap, taken again only once
+       the enable is set, and one-cycle pulses while masked or disabled,
+       which are lost. An interrupt pending at the first dispatch after a
+       flush, swept over four cycles. An interrupt raised in each cycle of
+       a fault recovery. Every entry is retired or flushed, never both, and
+       the fault's trap record survives.
    * - dual
      - Recoveries of both threads, in one cycle and overlapping, with the
        rename model dispatching to a recovering thread until it samples
@@ -698,16 +708,30 @@ given in the table below.
        register access, with registers and responses held to the outcomes
        that the model allows, and an access in the first cycle after it
        ends.
+   * - reset_snapshot
+     - After a core reset, a thread's first group holds a serializing
+       entry 1, a fault on entry 0, an interrupt taken on entry 0 or a
+       branch in slot 2. Rename writes the reset snapshot before that group
+       or in the cycle that offers it. The restored map equals the reset
+       map, and the first branch to retire releases the reset slot. In
+       every run, each entry of a taken group names a slot written since
+       reset, and one snapshot of each thread is live once the traffic has
+       drained.
    * - bus_reset
      - An ``hclk`` reset alone in mid-traffic, swept over ten phases of one
        register access, with registers and responses held to the outcomes
        that the model allows, and a NONSEQ write in the first cycle after
-       it ends, read back.
+       it ends, read back. An ``hclk`` reset of one edge swept over 24
+       cycles of back-to-back reads of registers with distinct values, at
+       four ``hclk`` phases, with a read in the first cycle after it.
    * - registers
      - The register map and reset values. Wide registers written in halves
        with a fault forced between them, read in halves across a trap and
        across a carry. ERROR cases, and a software write to IRQ_ENABLE in
-       the cycle of a trap clear.
+       the cycle of a trap clear. The halves of both threads interleaved
+       over the port: TRAP_PC, TRAP_ADDR and RETIRED read with and without a
+       trap of each thread between the halves, and VBASE written, then
+       checked by traps.
    * - completions
      - Completions to free entries, two ports on one entry, fault and
        restart together, completions to a draining thread and to done
