@@ -169,3 +169,87 @@ The twelve findings are listed in the table below.
        specification is corrected from the measurement, with no padding
        and no function cut.
      - Both trial syntheses, recorded in ``runs/synth-trial.rst``.
+
+2 Second reading
+================
+
+A second reading of the plan and the requirements, again without running
+anything, gave six more cases. Each held for the plan as written. Each was
+then run on the design as it stood, as named in the last column. Where the
+case failed, the design was changed at its cause. Where the plan left the
+behaviour open, the specification and the reference model now settle it.
+
+The six cases are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - DR-13
+     - A done serializing head of thread 0 retires while thread 1 retires
+       four entries in its turn. The retire output carries one thread, so
+       one report, and with it a snapshot release, would be lost.
+     - high
+     - Already handled. The serializing entry's retire pulse goes ahead of
+       the turn and the other thread's group waits a cycle. The interface
+       now says so, and that a restore implies no retirement.
+     - serialize, with the serializing head swept around a group of four
+       done entries of the other thread. The rename model's live snapshot
+       count stays exact.
+   * - DR-14
+     - Entries dispatched before a thread's first branch after reset name a
+       snapshot slot that was never written, so a recovery restores an
+       unknown map, and the first branch to retire releases a slot that
+       does not exist.
+     - high
+     - Settled in the interface. Rename writes its reset map into a slot of
+       each thread before the thread's first group, and the first branch
+       to retire releases it.
+     - reset_snapshot, with a serializing entry, a fault and an interrupt in
+       the first group after reset, and an assertion that every entry names
+       a slot written since reset.
+   * - DR-15
+     - Both threads' handlers read their trap PCs in halves over the one
+       port. With one read staging register, thread 0's high half is
+       replaced by thread 1's. Interleaved base writes mix the same way.
+     - high
+     - Fixed. Each thread's register set has its own write and read
+       staging registers, chosen by the address.
+     - registers, with the halves of both threads interleaved for TRAP_PC,
+       TRAP_ADDR, RETIRED and VBASE.
+   * - DR-16
+     - An ``hclk`` reset of one edge clears both acknowledge synchronizer
+       flops while the core's acknowledge is still high. A new request
+       then sees the old acknowledge and returns the previous read's data.
+     - high
+     - Already handled. The ``hclk`` side waits 7 cycles after its reset
+       before the first request, and the core side waits for the request
+       to be low before it answers.
+     - bus_reset, with a one-edge reset swept over 24 cycles of
+       back-to-back reads at four ``hclk`` phases.
+   * - DR-17
+     - An interrupt taken while a serializing entry is at the head flushes
+       it after it may have read a device, so it runs twice.
+     - high
+     - Fixed. No interrupt is decided while the head is serializing. An
+       idle wait parks on an ordinary entry that is never completed, which
+       the interrupt flushes.
+     - interrupt, with the line raised from 4 cycles before to 4 cycles
+       after the serializing entry's completion, and while it is not yet
+       complete, and the idle entry.
+   * - DR-18
+     - The plan does not say whether interrupt lines are levels or pulses,
+       nor what clears a pending bit, so a held line is taken again after
+       its handler, or a pulse is lost.
+     - medium
+     - Settled in the interface. Lines are levels and nothing is latched.
+       A trap clears the thread's enable, and a pulse that falls before it
+       is taken is lost.
+     - interrupt, with a line held through its trap and one-cycle pulses
+       while masked or disabled, and IRQ_PENDING read back.
+
