@@ -64,7 +64,6 @@
       "+test=dual",
       "+test=fill",
       "+test=core_reset",
-      "+test=reset_snapshot",
       "+test=bus_reset",
       "+test=registers",
       "+test=completions",

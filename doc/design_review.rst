@@ -210,9 +210,9 @@ The six cases are listed in the table below.
      - Settled in the interface. Rename writes its reset map into a slot of
        each thread before the thread's first group, and the first branch
        to retire releases it.
-     - reset_snapshot, with a serializing entry, a fault and an interrupt in
-       the first group after reset, and an assertion that every entry names
-       a slot written since reset.
+     - core_reset, whose first part has a serializing entry, a fault and
+       an interrupt in the first group after reset, and a check in every
+       run that each entry names a slot written since reset.
    * - DR-15
      - Both threads' handlers read their trap PCs in halves over the one
        port. With one read staging register, thread 0's high half is

@@ -704,19 +704,17 @@ given in the table below.
        from near full. The tail does not pass the head, and each completion
        lands on the entry that rename numbered.
    * - core_reset
-     - A core reset alone in mid-traffic, swept over ten phases of one
-       register access, with registers and responses held to the outcomes
-       that the model allows, and an access in the first cycle after it
-       ends.
-   * - reset_snapshot
-     - After a core reset, a thread's first group holds a serializing
-       entry 1, a fault on entry 0, an interrupt taken on entry 0 or a
-       branch in slot 2. Rename writes the reset snapshot before that group
-       or in the cycle that offers it. The restored map equals the reset
-       map, and the first branch to retire releases the reset slot. In
-       every run, each entry of a taken group names a slot written since
-       reset, and one snapshot of each thread is live once the traffic has
-       drained.
+     - First, the reset snapshot cases. After a core reset, a thread's
+       first group holds a serializing entry 1, a fault on entry 0, an
+       interrupt taken on entry 0 or a branch in slot 2. Rename writes the
+       reset snapshot before that group or in the cycle that offers it. The
+       restored map equals the reset map, and the first branch to retire
+       releases the reset slot. Then a core reset alone in mid-traffic,
+       swept over ten phases of one register access, with registers and
+       responses held to the outcomes that the model allows, and an access
+       in the first cycle after it ends. In every run, each entry of a taken
+       group names a slot written since reset, and one snapshot of each
+       thread is live once the traffic has drained.
    * - bus_reset
      - An ``hclk`` reset alone in mid-traffic, swept over ten phases of one
        register access, with registers and responses held to the outcomes
