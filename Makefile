@@ -15,6 +15,7 @@ STAMPS    = $(BUILD)/stamps
 CONFIG    = signoff/cmt.toml
 JOBS      = 4
 SIGNOFF_JOBS = 12
+SIGNOFF_ARGS =
 BENCH_JOBS   = 8
 
 # Mutants join once the bench passes, coverage at RTL freeze
@@ -133,8 +134,9 @@ ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 # command fails (make -k), since each miss is listed on its own.
 signoff: signoff-run checks
 
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from a whole run
 signoff-run: $(NETLIST) $(FINAL_FILES)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(BUILD)
