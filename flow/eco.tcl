@@ -86,6 +86,17 @@ proc marker_nets {report} {
 # their wires and are routed again, the rest staying as they are.
 drt::check_drc -output_file $result/marker_drc.rpt
 set markers [marker_nets $result/marker_drc.rpt]
+
+# ECO_REROUTE names more signal nets to route again, for a hand repair
+if {[info exists ::env(ECO_REROUTE)]} {
+  foreach name $::env(ECO_REROUTE) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "ECO_REROUTE names $name, which is not a net of the block"
+    }
+    lappend markers $net
+  }
+}
 for {set round 1} {[llength $markers] > 0 && $round <= 3} {incr round} {
   puts "ECO: round $round reroutes [llength $markers] nets at router markers"
   global_route -start_incremental
