@@ -18,7 +18,7 @@ BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl flow/layer_rc.tcl constraints
 SOURCES     = signoff/cmt.sources.toml
 FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds $(FINAL_DIR)/sources.pass
 
-.PHONY: cts route finish eco final sources
+.PHONY: cts route finish eco final sources routed-picture
 
 # $(call backend_run,SCRIPT,STAGE_DIR,INPUT_DB,MORE_ENV)
 define backend_run
@@ -112,3 +112,12 @@ $(FINAL_DIR)/sources.pass: $(FINAL_DIR)/cmt.def $(SOURCES) flow/power_sources.py
 	touch $@
 
 final: $(FINAL_FILES)
+
+# Routed picture: M1 and its vias are left out, since the rails hide the rest
+doc/layout_routed.png: $(FINAL_DIR)/cmt.def flow/picture.tcl flow/png_palette.py
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(CURDIR)/$(TECH) DEF_FILE=$(CURDIR)/$< HIDDEN_LAYERS="M1 V1" \
+	    IMAGE_FILE=$(CURDIR)/$(FINAL_DIR)/layout.png $(DRAW_TOOL) -no_init -threads $(TOOL_THREADS) \
+	    -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	$(PYTHON) flow/png_palette.py $(FINAL_DIR)/layout.png $@
+
+routed-picture: doc/layout_routed.png

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  picture.tcl                     layout picture of the placed block
+#  picture.tcl                     layout picture of the block
 # ==============================================================================
 
 source $::env(TECH_DIR)/tech.tcl
@@ -9,10 +9,15 @@ foreach lef [concat $kit(CELL_LEFS) $kit(MACRO_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and pins only. Below about 900 pixels across the cells are no
+# The placed picture shows cells, macros and pins only, the routed one the
+# wires above M1 as well. Below about 900 pixels across the cells are no
 # longer drawn.
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  set hidden $::env(HIDDEN_LAYERS)
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Rows/asap7sc7p5t false}
