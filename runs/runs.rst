@@ -12,8 +12,9 @@ at SS and hold slack at FF of the whole run, the overflow of the flow's
 global route and the DRC markers of the sign-off deck. Synthesis slacks are the ideal figures of
 the synthesis report (ideal clocks, wires by fan-out, no repair); the
 record gives the estimate of the layout beside them. Synthesis times no
-hold, and has no overflow or DRC count. Areas are standard-cell areas
-without the SRAMs.
+hold, and has no overflow or DRC count. Synthesis areas are those of the
+synthesis report, which include the eight SRAMs (7,170.4 um2 by their
+Liberty views); layout areas are standard cells alone.
 
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 Run            Date       Commit  Stage      WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Record
@@ -29,6 +30,9 @@ place-0        2026-12-19 working placement  +9.0     0        n/a  n/a      n/a
 place-1        2026-12-20 a00b662 placement  +80.0    0        n/a  n/a      n/a   5,541.1    place-first.rst
 full-1         2026-12-20 a00b662 sign-off   +90      0        +6.6 0        1,406 not kept   full-1.rst
 grid-1         2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  0        25    6,317.2    full-1.rst
+grid-2         2026-12-20 46d2415 sign-off   n/a      n/a      n/a  0        43    n/a        full-2.rst
+audit-1        2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  n/a      n/a   n/a        full-2.rst
+full-2         2026-12-20 dd8a094 sign-off   +66.2    0        +6.0 0        0     6,398.6    full-2.rst
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
