@@ -99,9 +99,9 @@ per um of strap.
 The static drop limit of 2% per rail covers the whole path from the bumps
 to the cells. The drops of the levels of a hierarchy add, so the limit is
 divided between them. The plan gave the block half of it, measured from its
-feed points. As built, the block drops 1.80% on VDD and 1.60% on VSS from
+feed points. As built, the block drops 1.91% on VDD and 1.63% on VSS from
 these feed points (specification, section 7.3), so the chip grid must
-deliver to them within 0.2% on VDD and 0.4% on VSS, or the block's share
+deliver to them within 0.09% on VDD and 0.37% on VSS, or the block's share
 must be reduced with more supply metal over its SRAMs.
 
 6 Scan

@@ -330,18 +330,20 @@ neither padded nor cut. Both trial syntheses are recorded in
 fixed from the measurement at RTL freeze.
 
 The measured sizes at 512 entries are given in the table below, from the
-whole run ``full-1`` of commit ``a00b662`` (``runs/runs.rst``). The final
-count of 48,405 instances lies within 1% of the planned 48,000, so
-``ROB_ENTRIES`` stays at 512 and the plan needs no correction. About 5,400
-of the instances are hold buffers, mostly behind the input ports, whose
-minimum external delay is 0.
+whole run ``full-2`` of commit ``dd8a094`` (``runs/runs.rst``), whose RTL is
+the RTL at freeze. The final count of 48,161 instances lies within 1% of the
+planned 48,000, so ``ROB_ENTRIES`` stays at 512 and the plan needs no
+correction. The first whole run, ``full-1``, counted 35,534, 39,234 and
+48,405 before the RTL changes of the second reading of the plan, and about
+5,400 of its instances were hold buffers, mostly behind the input ports,
+whose minimum external delay is 0.
 
 ============================================ =========
 Stage                                        Instances
 ============================================ =========
-synthesized netlist (6,378 registers)        35,534
-placed, with scan flops and port repair      39,234
-routed and finished, with tree and hold      48,405
+synthesized netlist (6,428 registers)        36,940
+placed, with scan flops and port repair      39,570
+routed and finished, with tree and hold      48,161
 ============================================ =========
 
 Instances count cells and macros without taps, fill and decap. The locked
@@ -502,12 +504,12 @@ within the 0.64 um width rule and their M5 pads off an even multiple of
 the M5 width.
 
 Sign-off feeds the grid at the parent's feed points, every 20 um along each
-strap (``doc/integration.rst``, section 5). Check run ``grid-2``
-(``runs/full-2.rst``) measured 1.80% on VDD and 1.60% on VSS, both at
-the payload SRAMs, at 63.1 mW. This is within the 2% limit, but above the half share
-planned in section 7.2, so the chip grid is left 0.2% from its bumps to the
-feed points. Both figures rest on the SRAMs' abstract models and are
-estimates.
+strap (``doc/integration.rst``, section 5). The whole run ``full-2``
+(``runs/full-2.rst``) measured 1.91% on VDD and 1.63% on VSS, both at the
+payload SRAMs, at 62.9 mW. This is within the 2% limit, but above the half
+share planned in section 7.2, so the chip grid is left 0.09% on VDD from its
+bumps to the feed points. Both figures rest on the SRAMs' abstract models
+and are estimates.
 
 8 Scan and clock gating
 =======================
