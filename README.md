@@ -16,70 +16,99 @@ one flat level on ASAP7 at 900 MHz. The repository holds the RTL, its
 reference model and testbench, constraints by mode, the flow from synthesis
 to GDS, the sign-off configuration, the documents and the run records.
 
-![Placed layout of cmt](doc/layout.png)
+![Routed layout of cmt](doc/layout_routed.png)
 
-The picture shows the placed block at commit `f4f8dcc`, drawn by `make
-layout-picture` from the placed DEF: the checkpoint SRAMs along the north
-edge as two facing pairs with their channel logic between them, the payload
-SRAMs on the west side and the status array in the centre.
+The picture shows the routed block of the second whole run (`full-2`), drawn
+by `make routed-picture` from the final DEF: the checkpoint SRAMs along the
+north edge as two facing pairs with their channel logic between them, the
+payload SRAMs on the west side, the status array in the centre, the M9
+supply straps upright and the M8 straps over the SRAMs. M1 is left out. The
+placed block, with cells and macros only, is in
+[doc/layout.png](doc/layout.png).
 
 ## Targets and measured results
 
-The design is **not signed off**. The table gives each target against the
-latest measurement, with the commit and the run behind it. Runs are listed in
-[runs/runs.rst](runs/runs.rst).
+The design is **signed off** at commit `dd8a094`: the whole sign-off run
+`full-2` gave SIGNOFF PASS in both modes at every corner, and the project's
+own checks passed on its layout. The table gives each target against that
+measurement, with the run behind it. Runs are listed in
+[runs/runs.rst](runs/runs.rst), and `full-2` is recorded in
+[runs/full-2.rst](runs/full-2.rst).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +90 ps | full-1 | met |
-| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +6.6 ps (FF) | full-1 | met |
-| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +243 ps setup at SS | full-1 | met |
-| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | not finished in full-1 (an earlier run of the check passed, 17.1 ps at most) | full-1 | open |
-| Port budgets, constraints, exceptions | the locked budgets | early run passes on the placed DEF; not finished in full-1 | CI, full-1 | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | rst_core_n had no port buffer; buffered since `4c352aa` | full-1 | fixed, to confirm |
-| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-1 (bench) | met |
-| Recovery loop without contention | at most 6 cycles | 5 | full-1 (bench) | met |
-| Instances (no fill, taps or decap) | about 48,000 | 48,405 | full-1 | met |
-| SLVT share of instances | at most 25% | 2.2% (1,057) | full-1 | met |
-| Starting utilization | 50% | 48.8% at floorplan, 52.8% final | checks on grid-1 | met |
-| Outline | 3:2, long side north | core 197.6 x 131.8 um | full-1 | met |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passed | full-1 | met |
-| Static IR drop per rail | at most 2% | 2.27% VDD, 2.07% VSS | full-1 | open |
-| DRC | no rule beyond a stock block's | M7.W.2: 1,406 markers, 25 after the grid fix | full-1, grid-1 | open |
-| Router's checker | no marker | 0 (full-1); 4 on M2 after the grid fix | full-1, grid-1 | open |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | full-1 | met |
-| Layer RC, estimate against extraction | within 5% per layer | 5.34% (M4) | checks on grid-1 | open |
-| Scan chains | 16 chains shift | 16 of 16 | checks on grid-1 | met |
-| Control outputs after reset, four states | none unknown | 0 | checks on grid-1 | met |
-| Coverage of lines and branches | at least 90% | 99.1% and 98.2% | fn-1 | met |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 20 of 20 | CI at `3e7c188` | met |
-| Setup margin per stage | no endpoint that meets its margin at global routing fails after extraction | 0 escapes at a 10 ps margin | checks on grid-1 | met |
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +66.2 ps at SS (TT +183.1, FF +227.7) | full-2 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +6.0 ps at FF, +21.9 ps at SS | full-2 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +291.9 ps at SS | full-2 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | skew 25.7 ps, port registers 12.2 ps from the mean, clock-pin slew 54.6 ps | full-2 | met |
+| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | full-2 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | full-2 | met |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-2 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | full-2 (bench) | met |
+| Instances, without taps, fill and decap | about 48,000 | 48,161 with the 8 SRAMs (48,153 placed cells by sign-off's count) | full-2 | met |
+| SLVT share of instances | at most 25% | 0.71% | full-2 (checks) | met |
+| Starting utilization | 50% | 49.3% at floorplan, 53.1% final | full-2 (checks) | met |
+| Outline | 3:2, long side north | core 197.6 x 131.8 um | full-2 | met |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passed, no router marker | full-2 | met |
+| Static IR drop per rail, from the parent's feed points | at most 2% | 1.91% VDD, 1.63% VSS | full-2 | met |
+| DRC | no rule beyond a stock block's | no judged marker | full-2 | met |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | full-2 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 1.78% at most (M2) | full-2 (checks) | met |
+| Setup margin per stage | no endpoint that meets its margin at global routing fails after extraction | 0 escapes at a 10 ps margin (worst loss 26.5 ps) | full-2 (checks) | met |
+| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 36.7 ps, insertion 246 ps; hclk 15.3 ps | full-2 (checks) | met |
+| Scan chains | 16 chains shift | 16 of 16 | full-2 (checks) | met |
+| Control outputs after reset, four states | none unknown | 0 | full-2 (checks) | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | full-2 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 27 of 30, 20 of 20 | full-2 | met |
 
-The runs are these. `full-1` is `make signoff` from a clean clone of commit
-`a00b662` (synthesis to GDS and the whole `signoff run`). `grid-1` is the
-layout rebuilt at commit `f4f8dcc` after the grid fix, checked with
-`signoff run --only drc,grid,routing,power,ir`, and the project's own checks
-ran on that layout (`make checks`). `fn-1` is `signoff run --only
-lock,design,bench,coverage,mutants` at commit `0885730`. Timing figures rest
-on the SRAMs' typical-only views with a 10% derate, and power and IR drop on
-their abstract models, so both are estimates.
+`full-2` is `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit `dd8a094`: synthesis to GDS, the whole `signoff run` in modes `func`
+and `shift` at SS, TT and FF, and the project's own checks (`make checks`).
+Its verdict is **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable), and each of the project's own
+checks passed. Timing figures rest on the SRAMs' typical-only views
+with a 10% derate, and power and IR drop on their abstract models, so both
+are estimates.
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
+[signoff/pending](signoff/pending) lists no open item. The commits after
+`dd8a094` add the ECO stage's hand option `ECO_REROUTE` (unused unless
+set), the routed picture, the run records and documents, and tests of the
+bench; none changes the RTL, the constraints or the layout that the flow
+builds. CI runs the bench checks on each of them.
+
+## Known weaknesses
+
+- The block drops 1.91% of the 2% allowed on VDD from the parent's feed
+  points, against the half share that the plan gave it, which leaves the
+  chip grid 0.09% on VDD ([doc/integration.rst](doc/integration.rst),
+  section 5). The drop peaks at the payload SRAMs, whose M4 supply pins each
+  reach M9 through via stacks with a single V5 cut.
+- The ECO stage's marker repair has been run only on two nets named by
+  hand (`ECO_REROUTE`), since the last layouts left the router's checker
+  with no marker.
+- An entry marked serializing only by its completion (`cp_restart`) can be
+  flushed by an interrupt decided in the two cycles before its status
+  reaches the head. The interface therefore asks rename to dispatch every
+  entry with side effects as serializing.
+- Three mutants survive: one only adds recovery latency that the interface
+  leaves free, and the other two are being answered with better tests.
 
 ## Status
 
 The RTL, the reference model and the self-checking testbench are complete
 at full size (512 entries, all eight SRAMs, both clocks, both modes, scan and
-clock gating). The bench's twelve runs pass in the simulator, coverage and
-mutants meet their bars, and the placed, scan-stitched netlist is proved
-equal to the RTL in CI. The flow runs from synthesis to a routed, filled GDS
-in about ten minutes, and the first whole sign-off run met timing in both
-modes at every corner, LVS and equivalence. The design is not signed off:
-static IR drop at the payload SRAMs, a maximum-width DRC rule in the SRAM
-supply stacks, four router markers, the layer RC correlation and the
-run record are open, and the clock, constraint and exception checks of the
-whole run are recorded in [runs/full-1.rst](runs/full-1.rst). RTL freeze has
-not been declared.
+clock gating). The six cases of a second reading of the plan have their
+tests, and two of them changed the RTL (each thread's own wide-register
+staging, and no interrupt at a serializing head); see
+[doc/design_review.rst](doc/design_review.rst), section 2.
+
+**RTL freeze** is declared on the RTL of commit `077c1f4`, which the
+signed-off run `full-2` built: ROB_ENTRIES = 512, 36,932 standard cells and
+8 SRAMs after synthesis, of which 6,428 are registers, and 4,938.1 um2 of
+standard-cell area (12,108.5 um2 with the SRAMs), from the synthesis of
+`full-2`. After routing the block has 48,161 instances with the SRAMs and
+6,398.6 um2 of standard cells. From here on, every RTL change names its reason (a report,
+a review finding or a failing test) in its commit message.
 
 Flat timing across a hierarchy does not apply: the block is one flat level,
 so its own timing is the whole of it.
@@ -113,6 +142,10 @@ Other targets:
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
+| `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
+| `make layer-rc` | derives the layer RC table `flow/layer_rc.tcl` from the routed block |
+| `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
+| `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
 
 Every stage saves its database in `build/cmt/STAGE` and is redone only when
