@@ -59,7 +59,7 @@ measurement, with the run behind it. Runs are listed in
 | Scan chains | 16 chains shift | 16 of 16 | full-2 (checks) | met |
 | Control outputs after reset, four states | none unknown | 0 | full-2 (checks) | met |
 | Coverage of lines and branches | at least 90% | 99.1% and 98.3% | full-2 | met |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 27 of 30, 20 of 20 | full-2 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 (27 of 30 in full-2, before the tests of `fec0497`) | CI at `fec0497` | met |
 
 `full-2` is `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
 commit `dd8a094`: synthesis to GDS, the whole `signoff run` in modes `func`
@@ -90,8 +90,13 @@ builds. CI runs the bench checks on each of them.
   flushed by an interrupt decided in the two cycles before its status
   reaches the head. The interface therefore asks rename to dispatch every
   entry with side effects as serializing.
-- Three mutants survive: one only adds recovery latency that the interface
-  leaves free, and the other two are being answered with better tests.
+- One mutant survives (bit 6 of a payload copy's read tag stuck at 0). It
+  throws away one head-copy read in 64 and reads it again, which delays a
+  recovery but never its payload. By analysis the worst case is a recovery
+  of 6 cycles at a head that has just moved, at the interface's bound, and a
+  probe of 54 settled head faults with the mutant on restored each in
+  exactly 5 cycles. The two other survivors of `full-2` are caught by the
+  fill and fault runs since `fec0497`.
 
 ## Status
 
