@@ -359,8 +359,11 @@ may reach 1.5 times that figure.
 The outline is a 3:2 rectangle with its long side north, sized at 50%
 utilization (standard cells, taps and macros over the core). About 6,500
 um2 of cells and 7,350 um2 of macros give a core of 27,700 um2, which at
-3:2 is 204 x 136 um. The final core size is fixed from the measured cell
-area at RTL freeze.
+3:2 is 204 x 136 um. The final core size was fixed from the measured area
+at RTL freeze, 12,755 um2 of cells with their scan twins and macros: a core
+of 197.64 x 131.76 um inside a 2.16 um margin, which gives a die of 201.96
+x 136.08 um (27,482.7 um2). Later netlists keep this outline, and their
+utilization at the floorplan must stay within 49 to 51%.
 
 6.2 Macros and channels
 -----------------------

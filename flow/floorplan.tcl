@@ -65,12 +65,20 @@ foreach inst [$block getInsts] {
 # taps take one 0.108 um site pair every tap distance in every row
 set tap_distance 25.0
 set tap_share [expr {0.108 / $tap_distance}]
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+# The outline is held from RTL freeze, when cells with their scan twins and
+# the macros took 12,755 um2. Later netlists keep it and change the
+# utilization, which must stay within 49 to 51%.
+set freeze_area 12755.0
+set core_area [expr {$freeze_area / ($utilization - $tap_share)}]
 set core_width  [expr {ceil(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / 1.5 / $macro_grid) * $macro_grid}]
 set core_width  [expr {round(1.5 * $core_height / $site_width) * $site_width}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set planned [expr {100.0 * (($cell_area + $macro_area) / ($core_width * $core_height) + $tap_share)}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $planned]
+if {$planned < 49.0 || $planned > 51.0} {
+  error [format "utilization %.1f%% at the held outline is outside 49 to 51%%" $planned]
+}
 
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
