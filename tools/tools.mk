@@ -16,6 +16,10 @@ EQUIV_SCRIPT = tools/equiv.tcl
 
 TOOL_THREADS = 4
 
+# Log lines of the router's timer for a name that it could not match: an
+# object that a constraint names, or a SPEF net that it found by its pins
+PNR_NAME_WARNINGS = WARNING STA-[0-9]+\].* not found|WARNING STA-3499
+
 # Versions go into the stamps, so a new tool redoes its stages
 TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(LEC); do $$tool --version 2>&1 | head -1; done)
 
