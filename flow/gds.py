@@ -71,7 +71,15 @@ def main():
 
     layout.dbu = 0.00025
     layout.write(args.out)
-    print(f"gds: {args.out}, {layout.cells()} cells, top {args.top}")
+
+    # Read back
+    written = db.Layout()
+    written.read(args.out)
+    top_written = written.cell(args.top)
+    if top_written is None or top_written.dbbox() != top.dbbox() or written.cells() != layout.cells():
+        sys.exit(f"gds: {args.out} does not read back as written")
+    box = top_written.dbbox()
+    print(f"gds: {args.out}, {written.cells()} cells, top {args.top}, {box.width():g} x {box.height():g} um, read back")
 
 
 if __name__ == "__main__":
