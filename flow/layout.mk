@@ -98,3 +98,4 @@ check-floorplan-bad: $(PLACED_DEF)
 	    || { cat $(PLACE_DIR)/check_bad.log; echo "check-floorplan-bad: failed for another reason"; exit 1; }
 
 include flow/backend.mk
+include flow/views.mk
