@@ -18,24 +18,152 @@ floorplan and timing budgets in ``doc/specification.rst``.
 2 Views
 =======
 
-The Makefile builds the views in the table below from the routed database.
+``make views`` writes the views in ``build/cmt/views/`` from the final
+database, the output of the ECO stage. Each view is read back in the
+session that writes it, and the target fails if one cannot be read. The
+views are build results and are not kept in the repository.
 
-======= ============== ===============================================
-View    Corners, modes Content
-======= ============== ===============================================
-GDS                    routed layout, merged with the kit's cells
-LEF                    outline, pins with their layers, obstructions
-Liberty SS, TT, FF     port timing of the routed block
-netlist                routed netlist with the scan chains stitched
-SPEF                   extracted parasitics of the routed block
-SDC     func, shift    the block's clocks, port budgets and exceptions
-======= ============== ===============================================
+2.1 Files
+---------
 
-Each Liberty view is written for its corner alone, from the SDC without
-the input driving cells, so the arcs count no driver delay. Arcs through
-the SRAMs rest on their typical-only views and are estimates. The LEF
-obstructs M1 to M9 over the whole outline apart from the pins, so the
-parent routes no signal across the block.
+The files and the sessions that write them are given in the table below.
+Every session runs the router's OpenROAD commands with four threads.
+
+================================ ==================================================== ===================================
+File                             Content                                              Made by
+================================ ==================================================== ===================================
+``cmt.gds``                      routed layout, merged with the kit's cell layouts    GDS merge of ``make final``
+                                                                                      (``flow/gds.py``), copied
+``cmt.lef``                      abstract: outline, pins, obstructions                ``flow/views_layout.tcl``
+``cmt.v``                        routed netlist without taps, fill and decap          ``flow/views_layout.tcl``
+``cmt_physical.v``               routed netlist with every instance and the supply    ``flow/views_layout.tcl``
+                                 connections
+``cmt.spef``                     extracted parasitics of the routed block             ``flow/views_layout.tcl``
+``cmt_func.sdc``,                flat constraints of modes ``func`` and ``shift``     ``flow/views_sdc.tcl``, one session
+``cmt_shift.sdc``                                                                     for each mode
+``cmt_SS.lib``, ``cmt_TT.lib``,  timing models in mode ``func``, libraries            ``flow/views_model.tcl``, one
+``cmt_FF.lib``                   ``cmt_SS``, ``cmt_TT`` and ``cmt_FF``                session for each corner
+================================ ==================================================== ===================================
+
+2.2 Abstract
+------------
+
+The LEF abstract is written by the router's abstract writer from the
+routed block, and its obstructions are then set by layer as given in the
+table below.
+
+=========== ===================================================================
+Layer       Obstruction
+=========== ===================================================================
+M1 to M7    the whole outline, so the parent routes no signal across the block
+M8          the block's shapes only, which are the supply straps over the SRAMs
+M9          none, since M9 carries only the supply pins
+implants    the whole outline
+=========== ===================================================================
+
+Signal pins keep their routed shapes, on the edges and layers given in
+section 5. ``VDD`` and ``VSS`` are pins made of the M9 straps, and the
+parent lands its vias on them. On reading back, the abstract must have the
+die's size, one pin for each port with the port's direction and use, each
+pin shape of the database on the same layer, every signal pin shape on the
+outline, every supply pin shape on M9 and M1 to M7 closed. Every M9 shape of
+the block must lie inside a supply pin.
+
+2.3 Timing models
+-----------------
+
+Each model is written in a session that loads its corner alone, since with
+several corners loaded the fast model takes the slow corner's
+clock-to-output times. Its conditions are given in the table below.
+
+================== =============================================================
+Item               Condition
+================== =============================================================
+Corner             SS, TT or FF cell libraries, one for each file
+Mode               ``func``, with ``test_mode`` and ``scan_en`` held at 0
+Parasitics         ``cmt.spef``
+Constraints        ``cmt_func.sdc`` without its ``set_driving_cell`` lines
+Clocks             propagated through the routed tree, so each arc holds the
+                   insertion delay, and the clock pins carry the tree's
+                   minimum and maximum path
+Derates            those of the SDC, 5% on cells and nets and 10% on the SRAMs,
+                   in the setup and hold checks
+SRAMs              typical views at every corner, so arcs through an SRAM are
+                   estimates
+================== =============================================================
+
+The model would count the clock port's driving cell into every arc, so the
+constraints that write it have none. The input slew and the output load are
+the tables' indexes, and the parent's own drivers and loads select the
+values. The clock uncertainty of the SDC does not enter the checks, and the
+parent adds its own. The clock-to-output times and the clock tree paths are
+the delays at the corner without derate. A model written at SS without the
+uncertainty gave the same tables, and one without the derates the same
+clock-to-output times and clock tree paths. Exceptions given with ``-to`` or
+``-through`` are left out, and these are the bounds between the two clocks,
+inside the block.
+
+Every output has a clock-to-output arc and every data input a setup and a
+hold arc, with the exceptions given in the table below.
+
+================== =============================================================
+Port               Arcs
+================== =============================================================
+``rst_core_n``     setup only, since its hold is not timed
+``test_mode``,     none, since they are held by case analysis
+``scan_en``
+``ahb_htrans[0]``  none, since the block does not read it
+================== =============================================================
+
+On reading back, the model and the abstract are loaded with ``cmt.v``, and
+the cell's pins must equal the netlist's ports by name and direction, as
+must the abstract's signal pins. ``cmt.spef`` must annotate every net of
+``cmt.v`` that has a load.
+
+2.4 Constraints
+---------------
+
+Each mode's SDC is read on the final database with SS, TT and FF loaded and
+the clocks propagated through the tree, and written out flat. The file is
+self-contained and needs none of sign-off's helpers. It holds the clocks,
+their uncertainty, the derates, the case values, the port delays, the
+output loads, the input driving cells and the exceptions. Times are in ps
+and loads in fF.
+
+The port budgets count from the register nearest the mean clock arrival at
+every corner, which each delay names by ``-reference_pin``. These are pins
+inside the block, so at the parent they take the block instance's path.
+The driving cell (``BUFx2_ASAP7_75t_L``) names no library, so it is found at
+whichever corner the reader loads.
+
+On reading back, the flat file replaces the mode's own constraints in the
+same session. The worst setup and hold slack at each corner must then agree
+within 0.1 ps, the clocks, case values and counts of exceptions must be
+those of the mode's own SDC, and every signal port other than a clock or a
+held input must have a delay or a bound.
+
+2.5 Netlists and parasitics
+---------------------------
+
+``cmt.v`` leaves out the taps, fill and decap cells and has no supply
+ports, for timing and simulation. ``cmt_physical.v`` holds every instance
+with its ``VDD`` and ``VSS`` connections, for layout against schematic
+checks and power analysis. On reading back, ``cmt_physical.v`` must give
+the database's count of instances of each cell.
+
+The kit has one set of extraction rules, with a single model, so one
+extraction serves SS, TT and FF, and ``cmt.spef`` is read at each of them.
+The SPEF names nets as ``cmt.v`` does, and only nets without a load, such
+as an unused full-adder carry and a tie output, have no parasitics. The
+router's timer matches a net that the SPEF names otherwise by its pins,
+with a warning only, so the target fails on that warning.
+
+2.6 GDS
+-------
+
+``cmt.gds`` is the merge of the final DEF with the kit's cell layouts. The
+merge reads the file back, and its top cell must have the outline and the
+count of cells that were written.
 
 3 Clocks
 ========

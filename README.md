@@ -145,6 +145,7 @@ Other targets:
 | `make synth` | technology set-up and synthesis into `build/cmt/synth` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
+| `make views` | hand-off views of the final block into `build/cmt/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
 | `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
