@@ -2,12 +2,14 @@
 #  margins.tcl                     setup and hold margins by stage
 # ==============================================================================
 
-# Slack in ps that each repair aims past zero. Setup repair keeps more in
-# hand while the wires are estimates and less once they are routed; hold is
-# judged at the fast corner, where extraction changes little.
+# Slack in ps that each repair aims past zero. Hold is judged at the fast
+# corner, where extraction changes little. Synthesis and placement repair no
+# hold, so they have no hold margin.
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
+  synthesis       0       -
+  place           0       -
   cts            20       8
   global_route   10       5
   eco             5       3
