@@ -2,14 +2,15 @@
 #  synth.tcl                      gatesyn script for the cmt netlist
 # ============================================================================
 #
-# gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC MARGINS RTL_FILES..
 
-if {[llength $argv] < 4} {
-    puts stderr "usage: gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC RTL_FILES.."
+if {[llength $argv] < 5} {
+    puts stderr "usage: gatesyn tools/synth.tcl TECH_DIR OUT_DIR SDC MARGINS RTL_FILES.."
     exit 2
 }
-set sources [lassign $argv tech_dir out_dir sdc_file]
+set sources [lassign $argv tech_dir out_dir sdc_file margin_file]
 source [file join $tech_dir tech.tcl]
+source $margin_file
 file mkdir $out_dir
 
 set_thread_count 4
@@ -59,6 +60,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_false_path -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_clocks hclk]
 
+# The flow's setup margin of synthesis, on every path. It is taken off
+# after the build, so the reports give the slack against the clocks alone.
+set setup_margin [setup_margin synthesis]
+set_path_margin $setup_margin -to [all_clocks]
+puts "setup margin $setup_margin ps"
+
 # Clock gates of the RTL stay, also those that are always on
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
@@ -68,6 +75,7 @@ if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 # ----------------------------------------------------------------------------
 
 synthesize -effort high -stages [file join $out_dir stages]
+set_path_margin 0 -to [all_clocks]
 
 set stray {}
 foreach cell [get_cells -hierarchical -filter "ref_name == $reset_flop"] {
@@ -86,4 +94,16 @@ report_results > [file join $out_dir results.txt]
 report_cell_usage -flat > [file join $out_dir cells.txt]
 report_estimate -path_count 4 > [file join $out_dir estimate.txt]
 report_checks -path_count 20 > [file join $out_dir paths.txt]
+
+# Setup slack of every timed endpoint as synthesis sees it, with ideal
+# clocks and wires by fan-out, for the margin correlation
+set stream [open [file join $out_dir endpoint_slack.txt] w]
+puts $stream "# setup slack in ps by endpoint, ideal clocks, wires by fan-out"
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {abs($slack) < 1e9} {
+        puts $stream [format "%s %.3f" [get_full_name $pin] $slack]
+    }
+}
+close $stream
 report_results

@@ -27,13 +27,16 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(LEC); do $$tool --
 #  Synthesis
 # ----------------------------------------------------------------------------
 
+# The setup margin of synthesis comes from the flow's table of margins
+SYNTH_MARGINS = flow/margins.tcl
+
 # $(call synth_run,OUT_DIR,SDC,RTL_FILES)
 define synth_run
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	$(SYNTH) $(SYNTH_SCRIPT) $(TECH) $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(TECH) $(1) $(2) $(SYNTH_MARGINS) $(3) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
-	grep -E 'FLOW-040|^(cells|registers|area|worst slack|total negative slack) ' $(1)/synth.log
+	grep -E 'FLOW-040|^(setup margin|cells|registers|area|worst slack|total negative slack) ' $(1)/synth.log
 endef
 
 # ----------------------------------------------------------------------------
