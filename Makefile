@@ -79,7 +79,7 @@ tech: $(TECH)/tech.mk
 #  Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) $(TECH)/tech.tcl /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/margins.tcl $(SYNTH_SCRIPT) $(TECH)/tech.tcl /opt/signoff/sdc.tcl
 
 $(STAMPS)/synth.sum: FORCE | $(TECH)/tech.mk
 	$(call stamp,synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS))
