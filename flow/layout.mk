@@ -55,7 +55,8 @@ floorplan: $(FLOORPLAN_DIR)/cmt.odb
 #  Placement
 # ------------------------------------------------------------------------------
 
-PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/layer_rc.tcl $(FLOORPLAN_DIR)/cmt.odb constraints/func.sdc $(TECH)/tech.tcl
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/margins.tcl flow/layer_rc.tcl $(FLOORPLAN_DIR)/cmt.odb constraints/func.sdc \
+               $(TECH)/tech.tcl
 
 $(STAMPS)/place.sum: FORCE | $(FLOORPLAN_DIR)/cmt.odb
 	$(call stamp,place,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(LAYOUT_ENV))

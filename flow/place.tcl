@@ -5,6 +5,7 @@
 set result $::env(RESULT_DIR)
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/margins.tcl
 set_thread_count $::env(THREADS)
 
 foreach lib [concat $kit(LIBS_SS) $kit(MACRO_LIBS)] {
@@ -51,6 +52,12 @@ puts "Scan: $stitched flops in [expr {$::env(CORE_CHAINS) + 1}] chains"
 
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Setup repair on the legal placement, whose wire estimates the later
+# stages start from
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [setup_margin place]
 detailed_placement
 check_placement
 
