@@ -15,6 +15,9 @@ CASES         = tests/cases
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/cmt.def
 PLACED_DEF    ?= $(BUILD)/place/cmt.def
 CHAINS_FILE   ?= $(BUILD)/place/chains.txt
+SYNTH_SLACKS  ?= $(BUILD)/synth/endpoint_slack.txt
+SYNTH_NETLIST ?= $(BUILD)/synth/cmt.v
+PLACE_DB      ?= $(BUILD)/place/cmt.odb
 CTS_DB        ?= $(BUILD)/cts/cmt.odb
 GRT_DB        ?= $(BUILD)/route/global_route.odb
 ROUTED_DEF    ?= $(BUILD)/final/cmt.def
@@ -177,16 +180,22 @@ check-rc-correlation-bad:
 MARGIN_DIR   = $(CHECKS_BUILD)/margin
 MARGIN_FLOW  = $(LAYOUT_ENV) RESULT_DIR=$(CURDIR)/$(MARGIN_DIR)/flow $(FLOW_CHECK) checks/margin_stage.tcl
 
-# Slacks of each stage, under the flow's set-up, then after a fresh extraction
+MARGIN_STAGES = synthesis place cts global_route
+
+# Slacks of each stage, as synthesis wrote them and under the flow's set-up,
+# then after a fresh extraction
 check-margin-correlation:
 	@rm -rf $(MARGIN_DIR)
+	$(call run_check,margin/synthesis,STAGE=synthesis SLACK_FILE=$(SYNTH_SLACKS) NETLIST=$(SYNTH_NETLIST) \
+	    OUT_FILE=$(MARGIN_DIR)/synthesis.txt $(LAYOUT_CHECK) checks/margin_stage.tcl)
+	$(call run_check,margin/place,STAGE=place STAGE_DB=$(CURDIR)/$(PLACE_DB) OUT_FILE=$(MARGIN_DIR)/place.txt $(MARGIN_FLOW))
 	$(call run_check,margin/cts,STAGE=cts STAGE_DB=$(CURDIR)/$(CTS_DB) OUT_FILE=$(MARGIN_DIR)/cts.txt $(MARGIN_FLOW))
 	$(call run_check,margin/global_route,STAGE=global_route STAGE_DB=$(CURDIR)/$(GRT_DB) \
 	    OUT_FILE=$(MARGIN_DIR)/global_route.txt $(MARGIN_FLOW))
 	$(call run_check,margin/extracted,STAGE=extracted DEF_FILE=$(ROUTED_DEF) SDC_FILE=constraints/func.sdc \
 	    SPEF_FILE=$(FINAL_SPEF) OUT_FILE=$(MARGIN_DIR)/extracted.txt $(LAYOUT_CHECK) checks/margin_stage.tcl)
 	$(call run_check,margin_correlation,tclsh checks/margin_correlation.tcl $(MARGINS) $(MARGIN_DIR)/extracted.txt \
-	    cts=$(MARGIN_DIR)/cts.txt global_route=$(MARGIN_DIR)/global_route.txt)
+	    $(foreach stage,$(MARGIN_STAGES),$(stage)=$(MARGIN_DIR)/$(stage).txt))
 
 # One endpoint over the margin at global routing fails by 5 ps after extraction
 check-margin-correlation-bad:

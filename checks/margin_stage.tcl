@@ -2,15 +2,69 @@
 #  margin_stage.tcl                setup slack of every endpoint at one stage
 # ==============================================================================
 
-# STAGE cts or global_route reads that stage's database under the flow's own
-# set-up (FLOW_DIR/backend.tcl, which reads STAGE_DB), so the wires are
-# estimated as the flow estimated them. STAGE extracted reads a routed DEF_FILE
-# and extracts it afresh, or takes SPEF_FILE.
+# STAGE synthesis takes the slacks that synthesis wrote beside its netlist
+# (SLACK_FILE), as synthesis timed them: ideal clocks and wires by fan-out.
+# Its margin acts on that timing. The same netlist timed here without wires
+# comes out about 200 ps faster at the worst endpoint, which would count wire
+# delay that synthesis already allows for as loss. Every endpoint of the file
+# must be a pin or port of NETLIST.
+#
+# STAGE place, cts or global_route reads that stage's database under the
+# flow's own set-up (FLOW_DIR/backend.tcl, which reads STAGE_DB), so the wires
+# are estimated as the flow estimated them. Clocks are ideal at placement.
+# STAGE extracted reads a routed DEF_FILE and extracts it afresh, or takes
+# SPEF_FILE.
 
 source $::env(CHECKS_DIR)/layout.tcl
 check_env {STAGE OUT_FILE}
 
+proc read_synthesis_slacks {path} {
+  if {![file readable $path]} {
+    check_fail "cannot run: no endpoint slacks $path"
+  }
+  set stream [open $path]
+  set lines [split [read $stream] \n]
+  close $stream
+
+  set slacks {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      check_fail "cannot run: unread line in $path: $line"
+    }
+    lassign $line name slack
+    if {[string first / $name] >= 0} {
+      set found [get_pins -quiet $name]
+    } else {
+      set found [get_ports -quiet $name]
+    }
+    if {[llength $found] != 1} {
+      check_fail "endpoint $name of $path is not in the netlist"
+    }
+    lappend slacks $name $slack
+  }
+  return $slacks
+}
+
 switch $::env(STAGE) {
+  synthesis {
+    check_env {SLACK_FILE NETLIST}
+    if {![file readable $::env(NETLIST)]} {
+      check_fail "cannot run: no netlist $::env(NETLIST)"
+    }
+    read_lef $kit(TECH_LEF)
+    foreach lef [concat $kit(CELL_LEFS) $kit(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    foreach lib [concat $kit(LIBS_SS) $kit(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    read_verilog $::env(NETLIST)
+    link_design cmt
+  }
+  place -
   cts -
   global_route {
     check_env {FLOW_DIR STAGE_DB RESULT_DIR}
@@ -19,16 +73,18 @@ switch $::env(STAGE) {
     }
     file mkdir $::env(RESULT_DIR)
     source $::env(FLOW_DIR)/backend.tcl
-    set ::clock_tree_built 1
+    if {$::env(STAGE) ne "place"} {
+      set ::clock_tree_built 1
+    }
     read_constraints
 
     # The flow leaves the scan enable free, the check times functional mode.
     # The flow's files set a global named stage, so the environment decides.
     set_case_analysis 0 [get_ports scan_en]
-    if {$::env(STAGE) eq "cts"} {
-      estimate_parasitics -placement
-    } else {
+    if {$::env(STAGE) eq "global_route"} {
       estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
     }
   }
   extracted {
@@ -52,19 +108,30 @@ switch $::env(STAGE) {
 #  Endpoint slacks, the worst over the loaded corners
 # ------------------------------------------------------------------------------
 
-set stream [open $::env(OUT_FILE) w]
-set count 0
-foreach pin [sta::endpoints] {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || abs($slack) > 1e9} {
-    continue
+if {$::env(STAGE) eq "synthesis"} {
+  set slacks [read_synthesis_slacks $::env(SLACK_FILE)]
+} else {
+  set slacks {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e9} {
+      lappend slacks [get_full_name $pin] $slack
+    }
   }
-  puts $stream "[get_full_name $pin] $slack"
-  incr count
+}
+
+set stream [open $::env(OUT_FILE) w]
+set worst ""
+foreach {name slack} $slacks {
+  puts $stream "$name $slack"
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
 }
 close $stream
+set count [expr {[llength $slacks] / 2}]
 if {$count == 0} {
   check_fail "no constrained endpoint at stage $::env(STAGE)"
 }
-report_worst_slack -max
+puts [format "worst slack max %.2f" $worst]
 puts "$count endpoints at stage $::env(STAGE) written to $::env(OUT_FILE)"
