@@ -640,9 +640,37 @@ Each stage from synthesis through global routing repairs setup to a margin
 held in the flow's settings. The target is that no endpoint that meets its
 margin at global routing fails setup after extraction. The margin of each
 stage is the worst loss of slack of any endpoint between that stage and
-extraction in the previous complete run. The values are fixed from the
-first routed run and kept with the flow's settings, and the comparison on
-the signed-off run is a hand-off item.
+extraction in the previous complete run, rounded up to a whole picosecond.
+Synthesis slack is taken as synthesis times its netlist, with ideal clocks
+and wires by fan-out. Placement is timed from its database with ideal
+clocks, the clock tree and global routing stages with the built tree, all
+with the flow's wire estimates, and extraction from the routed layout. The
+comparison on the signed-off run is a hand-off item.
+
+The margins are given in the table below, with the worst losses that they
+are taken from.
+
+============= ========= ============= ===========================
+Stage         Margin ps Worst loss ps Run
+============= ========= ============= ===========================
+synthesis     407       406.5         baseline build of ef12baa
+placement     224       223.4         baseline build of ef12baa
+clock tree    145       144.6         baseline build of ef12baa
+global route  27        26.5          baseline build of ef12baa
+============= ========= ============= ===========================
+
+The largest losses fall on endpoints that keep hundreds of picoseconds of
+slack. From synthesis, the worst is the first stage of the AHB acknowledge
+synchronizer (406.5 ps, 952 ps left after extraction), and 48 bits of the
+fetch redirect PC register lose up to 301 ps (at least 475 ps left),
+because synthesis cuts the crossings and does not time the bound on
+``rst_core_n`` (section 9.3), which the layout stages time. From synthesis
+and placement, registers behind the input ports and the SRAM inputs lose
+the hold buffers that a minimum input delay of 0 and the SRAM hold times
+call for, and the clock gate enables lose the tree latency below the gate.
+Of the endpoints with less than 150 ps after
+extraction, none lost more than 208 ps from synthesis, 184 ps from
+placement, 141 ps from the clock tree or 19 ps from global routing.
 
 11 Verification and sign-off
 ============================

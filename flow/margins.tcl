@@ -8,10 +8,10 @@
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
-  synthesis       0       -
-  place           0       -
-  cts            20       8
-  global_route   10       5
+  synthesis     407       -
+  place         224       -
+  cts           145       8
+  global_route   27       5
   eco             5       3
 } {
   set stage_margin($stage,setup) $setup
