@@ -37,9 +37,15 @@ proc read_layout {path} {
 
 # With a built tree the port budgets count from the registers' mean clock
 # arrival, which the constraints look up only when clock_tree_built is set
-proc read_timing {sdc_file {tree_built 1}} {
+proc read_timing {sdc_file {tree_built 1} {corner SS}} {
   global kit
-  foreach lib [concat $kit(LIBS_SS) $kit(MACRO_LIBS)] {
+  if {![info exists kit(LIBS_$corner)]} {
+    check_fail "cannot run: the kit set-up has no corner $corner"
+  }
+  if {![file readable $sdc_file]} {
+    check_fail "cannot run: no constraints $sdc_file"
+  }
+  foreach lib [concat $kit(LIBS_$corner) $kit(MACRO_LIBS)] {
     read_liberty $lib
   }
   set ::clock_tree_built $tree_built
@@ -65,6 +71,33 @@ proc routed {block} {
 
 proc rcx_rules {} {
   return $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
+
+# The technology LEF gives vias no resistance, so extraction leaves them out.
+# The platform's values, in kilohm, go onto the cut layers in ohm, as
+# sign-off counts them.
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  set path $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if {![file readable $path]} {
+    check_fail "cannot run: no $path"
+  }
+  set channel [open $path]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohm]} {
+      set layer [$tech findLayer $via]
+      if {$layer eq "NULL"} {
+        check_fail "cannot run: no cut layer $via in the technology"
+      }
+      $layer setResistance [expr {$kilohm * 1000.0}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    check_fail "cannot run: no via resistance in $path"
+  }
 }
 
 # Extraction reaches the timer only through a SPEF written and read back
