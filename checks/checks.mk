@@ -201,3 +201,41 @@ check-margin-correlation:
 check-margin-correlation-bad:
 	$(call expect_fail,margin_correlation_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
 	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet the .* margin)
+
+# ------------------------------------------------------------------------------
+#  Worst paths and hold buffers
+# ------------------------------------------------------------------------------
+
+# A report, not a check: it fails only when it cannot run, for instance on a
+# missing layout, netlist or part, or when no path is found.
+
+FINAL_NETLIST ?= $(BUILD)/final/cmt.v
+PATHS_DIR      = $(CHECKS_BUILD)/paths
+PATHS_REPORT   = $(BUILD)/reports/paths.txt
+PATHS_SPEF     = $(or $(FINAL_SPEF),$(CHECKS_BUILD)/paths.spef)
+
+# The hold repair names its buffers holdN
+PATHS_ENV = DEF_FILE=$(ROUTED_DEF) NETLIST_FILE=$(FINAL_NETLIST) HOLD_PREFIX=hold
+
+# $(call path_session,MODE,CORNER,CHECK,SPEF)
+define path_session
+	$(call run_check,paths/$(3)_$(2)_$(1),$(PATHS_ENV) SDC_FILE=constraints/$(1).sdc MODE=$(1) CORNER=$(2) \
+	    CHECK=$(3) SPEF_FILE=$(4) OUT_FILE=$(PATHS_DIR)/$(3)_$(2)_$(1).txt BUFFER_FILE=$(PATHS_DIR)/buffers_$(1).tsv \
+	    $(LAYOUT_CHECK) checks/paths.tcl)
+endef
+
+.PHONY: path-report path-report-bad
+
+# Setup at SS extracts the layout, hold at FF reads that extraction
+path-report:
+	@rm -rf $(PATHS_DIR) $(PATHS_REPORT)
+	@mkdir -p $(PATHS_DIR) $(dir $(PATHS_REPORT))
+	$(call path_session,func,SS,setup,$(FINAL_SPEF))
+	$(call path_session,func,FF,hold,$(PATHS_SPEF))
+	$(call path_session,shift,FF,hold,$(PATHS_SPEF))
+	tclsh checks/paths_report.tcl $(PATHS_REPORT) $(PATHS_DIR) func func shift
+
+# A missing layout must stop the report
+path-report-bad:
+	$(call expect_fail,paths_bad,$(PATHS_ENV) DEF_FILE=$(CASES)/no_such_layout.def SDC_FILE=constraints/func.sdc \
+	    MODE=func CORNER=SS CHECK=setup OUT_FILE=$(CHECKS_BUILD)/paths_bad.txt $(LAYOUT_CHECK) checks/paths.tcl,cannot run: no layout)
