@@ -130,9 +130,10 @@ bench:
 
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
-# The whole run, then the project's own checks, which run even where the
-# command fails (make -k), since each miss is listed on its own.
-signoff: signoff-run checks
+# The whole run, then the project's own checks and the path report, which
+# run even where the command fails (make -k), since each miss is listed on
+# its own.
+signoff: signoff-run checks path-report
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from a whole run
 signoff-run: $(NETLIST) $(FINAL_FILES)
