@@ -239,3 +239,19 @@ path-report:
 path-report-bad:
 	$(call expect_fail,paths_bad,$(PATHS_ENV) DEF_FILE=$(CASES)/no_such_layout.def SDC_FILE=constraints/func.sdc \
 	    MODE=func CORNER=SS CHECK=setup OUT_FILE=$(CHECKS_BUILD)/paths_bad.txt $(LAYOUT_CHECK) checks/paths.tcl,cannot run: no layout)
+
+# ------------------------------------------------------------------------------
+#  Datasheet tables
+# ------------------------------------------------------------------------------
+
+# The layer RC and stage margin tables of the datasheet, from the logs of the
+# two correlation checks above. DATASHEET_RUN names the run they come from.
+DATASHEET_RUN ?=
+
+.PHONY: datasheet-tables
+
+datasheet-tables:
+	@test -n "$(DATASHEET_RUN)" || { echo "datasheet-tables: set DATASHEET_RUN to the name of the run"; exit 1; }
+	python3 doc/datasheet_tables.py --run "$(DATASHEET_RUN)" --layer-rc $(LAYER_RC) \
+	    --rc-log $(CHECKS_BUILD)/rc_correlation.log --rc-limit $(RC_LIMIT_PCT) --rc-share $(RC_MIN_SHARE_PCT) \
+	    --margins $(MARGINS) --margin-log $(CHECKS_BUILD)/margin_correlation.log --out-dir doc
