@@ -16,3 +16,4 @@ built on ASAP7 at 900 MHz. Its documents are listed below.
    interface
    design_review
    integration
+   datasheet

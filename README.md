@@ -166,4 +166,5 @@ the content of its inputs changes. `build/` may be a link to a folder under
 | [doc/interface.rst](doc/interface.rst) | ports, registers and behaviour at the ports |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | views, clocks, resets, pins, power feed and scan for chip integration |
+| [doc/datasheet.rst](doc/datasheet.rst) | hand-off views, technology set-up, layer RC and stage margin tables with their correlation results |
 | [runs/runs.rst](runs/runs.rst) | the table of runs and their records |
