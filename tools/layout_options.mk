@@ -8,3 +8,7 @@
 # polarity, since the SRAM clock pins are hung on the tree after it is built.
 # The slew aim is taken at the slow corner, below sign-off's 60 ps at typical.
 CTS_ARGS = -no_inverters -max_skew 30 -max_slew 60
+
+# M7 allows no shape wider than 0.64 um across its direction. laypnr's
+# add_pdn_connect keeps the M7 pads of the grid's via stacks at minimum width.
+PDN_STACK_ARGS = -min_width_layers M7
