@@ -18,7 +18,7 @@ BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl flow/layer_rc.tcl constraints
 SOURCES     = signoff/cmt.sources.toml
 FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds $(FINAL_DIR)/sources.pass
 
-.PHONY: cts route finish eco final sources routed-picture
+.PHONY: cts route finish eco final sources routed-picture ir-map ir-feed40
 
 # $(call backend_run,SCRIPT,STAGE_DIR,INPUT_DB,MORE_ENV)
 define backend_run
@@ -112,6 +112,22 @@ $(FINAL_DIR)/sources.pass: $(FINAL_DIR)/cmt.def $(SOURCES) flow/power_sources.py
 	touch $@
 
 final: $(FINAL_FILES)
+
+# Worst drop by region from the last sign-off drop analysis (IR_RUN)
+IR_RUN ?= $(BUILD)/signoff
+ir-map:
+	$(PYTHON) flow/ir_map.py $(IR_RUN)/ir --power $(IR_RUN)/power/instances.tsv
+
+# Drop with the parent's straps at 40 um per net, for the integration notes.
+# A scratch configuration takes those feed points and changes nothing else.
+FEED40_DIR = $(BUILD)/feed40
+ir-feed40: $(FINAL_FILES)
+	mkdir -p $(FEED40_DIR)
+	python3 flow/power_sources.py --def $(FINAL_DIR)/cmt.def --out $(FEED40_DIR)/cmt.sources.toml --pitch 40
+	sed 's|"$(SOURCES)"|"$(FEED40_DIR)/cmt.sources.toml"|' $(CONFIG) > $(FEED40_DIR)/cmt.toml
+	grep -q '$(FEED40_DIR)/cmt.sources.toml' $(FEED40_DIR)/cmt.toml
+	signoff run $(FEED40_DIR)/cmt.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-feed40
+	$(PYTHON) flow/ir_map.py $(BUILD)/signoff-feed40/ir --power $(BUILD)/signoff-feed40/power/instances.tsv
 
 # Routed picture: M1 and its vias are left out, since the rails hide the rest
 doc/layout_routed.png: $(FINAL_DIR)/cmt.def flow/picture.tcl flow/png_palette.py

@@ -25,12 +25,13 @@ set strap_pitch   20.0
 set pair_distance 4.4
 set strap_clear   6.0
 
-# Each M4 supply pin of a payload SRAM reaches M9 through a single V5 cut, so
-# a narrow SRAM gets two straps of each net, close to its centre. Channels
-# wider than split_gap get two pairs, since rails reach 10 um from one pair.
+# An SRAM draws its current at its centre, so four narrow straps cross each
+# SRAM there. At a 1.9 um pitch the grid generator dropped every second one.
+# Channel straps keep edge_inset from the macro edge, clear of the halo.
 set narrow_width  0.96
-set narrow_pitch  1.9
+set narrow_pitch  2.0
 set split_gap     16.0
+set edge_inset    1.8
 set edge_shift    3.0
 
 # ------------------------------------------------------------------------------
@@ -56,27 +57,15 @@ proc strap_is_clear {straps x clear} {
   return 1
 }
 
-proc nearest_clear {straps x clear reach} {
-  for {set step 0} {$step <= $reach} {set step [expr {$step + 0.1}]} {
-    foreach candidate [list [expr {$x + $step}] [expr {$x - $step}]] {
-      if {[strap_is_clear $straps $candidate $clear]} {
-        return $candidate
-      }
-    }
-  }
-  return ""
-}
-
-# A pair over every narrow SRAM and in every gap between two macros side by side.
-# Rows that start at a macro edge with no macro near across get a pair at that
-# edge, since the straps over the macro feed no rail there.
-set gap_limit 24.0
+# Narrow straps over every SRAM's centre, and straps in every channel between
+# two macros side by side. Rows that start at a macro edge with no macro near
+# across get a pair at that edge, since the straps over the macro feed no rail
+# there.
+set gap_limit 26.0
 set pairs {}
 foreach macro $pdn_macros {
   lassign $macro inst x0 y0 x1 y1
-  if {$x1 - $x0 < 10.0} {
-    lappend pairs [list [expr {($x0 + $x1) / 2}] 0 narrow]
-  }
+  lappend pairs [list [expr {($x0 + $x1) / 2}] 0 draw]
   foreach side {1 -1} {
     set edge [expr {$side > 0 ? $x1 : $x0}]
     set neighbour ""
@@ -92,11 +81,8 @@ foreach macro $pdn_macros {
     set core_edge [expr {$side > 0 ? $core_right : $core_left}]
     if {$neighbour ne "" && abs($neighbour - $edge) < $gap_limit} {
       set gap [expr {$neighbour - $edge}]
-      if {$side > 0 && $gap > $split_gap} {
-        lappend pairs [list [expr {$edge + $gap / 4}] 0 pair]
-        lappend pairs [list [expr {$edge + 3 * $gap / 4}] 0 pair]
-      } elseif {$side > 0} {
-        lappend pairs [list [expr {$edge + $gap / 2}] 0 pair]
+      if {$side > 0} {
+        lappend pairs [list $edge 0 channel $gap]
       }
     } elseif {abs($core_edge - $edge) > $strap_clear} {
       lappend pairs [list [expr {$edge + $side * ($pair_distance / 2 + $strap_width)}] $side pair]
@@ -111,9 +97,25 @@ set ordered [concat [lsearch -all -inline -index 1 -exact $pairs 0] \
                     [lsearch -all -inline -index 1 -not -exact $pairs 0]]
 set straps {}
 foreach pair $ordered {
-  lassign $pair center side kind
-  if {$kind eq "narrow"} {
-    foreach offset {-1.5 -0.5 0.5 1.5} net {VDD VSS VDD VSS} {
+  lassign $pair center side kind gap
+  # Rails end at both macro edges of a channel, so VSS runs along each edge
+  # and VDD between. A wide channel gets a VDD near each edge and VSS between.
+  if {$kind eq "channel"} {
+    if {$gap > $split_gap} {
+      set offsets [list $edge_inset [expr {$edge_inset + $pair_distance}] [expr {$gap / 2}] \
+                     [expr {$gap - $edge_inset - $pair_distance}] [expr {$gap - $edge_inset}]]
+      set nets {VSS VDD VSS VDD VSS}
+    } else {
+      set offsets [list $edge_inset [expr {$gap / 2}] [expr {$gap - $edge_inset}]]
+      set nets {VSS VDD VSS}
+    }
+    foreach offset $offsets net $nets {
+      lappend straps [list [expr {$center + $offset}] $net $strap_width]
+    }
+    continue
+  }
+  if {$kind eq "draw"} {
+    foreach offset {-1.5 -0.5 0.5 1.5} net {VSS VDD VSS VDD} {
       lappend straps [list [expr {$center + $offset * $narrow_pitch}] $net $narrow_width]
     }
     continue
@@ -132,22 +134,21 @@ foreach pair $ordered {
   lappend straps [list [expr {$center + $pair_distance / 2}] VSS $strap_width]
 }
 
-# Each net is filled in separately wherever its straps lie more than a pitch apart
+# Pairs fill every gap wider than a pitch, so both nets keep the same pitch.
+# Filling each net on its own left the second net a third fewer straps.
 set placed $straps
-foreach net {VDD VSS} {
-  set anchors [list [expr {$core_left - $strap_pitch / 2}] [expr {$core_right + $strap_pitch / 2}]]
-  foreach strap $placed {
-    if {[lindex $strap 1] eq $net} {
-      lappend anchors [lindex $strap 0]
-    }
-  }
-  set anchors [lsort -real $anchors]
-  foreach low [lrange $anchors 0 end-1] high [lrange $anchors 1 end] {
-    set count [expr {int(ceil(($high - $low) / $strap_pitch)) - 1}]
-    for {set index 1} {$index <= $count} {incr index} {
-      set x [expr {$low + $index * ($high - $low) / ($count + 1)}]
-      set x [nearest_clear $placed $x $strap_clear [expr {$strap_pitch / 4}]]
-      if {$x ne "" && $x > $core_left + $strap_width && $x < $core_right - $strap_width} {
+set edges [list [expr {$core_left - $strap_pitch / 2}] [expr {$core_right + $strap_pitch / 2}]]
+foreach strap $straps {
+  lappend edges [lindex $strap 0]
+}
+set edges [lsort -real $edges]
+foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  set count [expr {int(ceil(($high - $low) / $strap_pitch)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set center [expr {$low + $index * ($high - $low) / ($count + 1)}]
+    foreach offset {-0.5 0.5} net {VDD VSS} {
+      set x [expr {$center + $offset * $pair_distance}]
+      if {$x > $core_left + $strap_width && $x < $core_right - $strap_width} {
         lappend placed [list $x $net $strap_width]
       }
     }
@@ -200,8 +201,8 @@ foreach strap [lsort -real -index 0 $placed] {
 # the V6 spacing that 0.078 um would keep
 add_pdn_connect -grid core -layers {M1 M2}
 # M7 allows no shape wider than 0.64 um across its direction, so the stacks
-# keep M7 at its minimum width under the 1.6 um straps
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M7}
+# keep M7 at its minimum width under the 1.6 um straps (PDN_STACK_ARGS)
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 {*}$::env(PDN_STACK_ARGS)
 
 # ------------------------------------------------------------------------------
 #  SRAM supply pins
@@ -210,13 +211,57 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M
 # M8 runs along the rails and would cut a row off the M9 stacks, so it stays over the SRAMs
 set sram_strap_pitch 12.0
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_64x256 fakeregfile_128x64} -halo {1.0 0.5 1.0 0.5}
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch $sram_strap_pitch \
-  -offset 2.0 -spacing [expr {$sram_strap_pitch / 2 - $strap_width}]
+  -cells {fakeram7_64x256} -halo {1.0 0.5 1.0 0.5}
 # Four columns keep each M7 pad of these stacks under the 0.64 um width
 # limit, and the M5 pad off an even multiple of the M5 width (five would not)
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+#  Payload SRAM mesh
+# ------------------------------------------------------------------------------
+
+# A stack from a narrow M4 pin to M9 holds a single V5 cut, and the payload
+# SRAMs draw the most current per area. Each gets its own M5 and M6 mesh:
+# V4 cuts at every crossing of an M5 strap with its M4 pins, V5 arrays at
+# every M5 and M6 crossing, and stacks from M6 to the M9 straps above.
+# M5 stays clear of the pin edge, where the router reaches the SRAM's pins.
+set mesh_m5_width  0.12
+set mesh_m5_pitch  1.2
+set mesh_m6_width  0.288
+set mesh_m6_pitch  1.536
+set mesh_pin_clear 1.0
+set mesh_far_clear 0.3
+set mesh_cell      fakeregfile_128x64
+
+# One grid serves every payload SRAM, so all must face the same way
+set mesh_orients {}
+foreach macro $pdn_macros {
+  lassign $macro inst x0 y0 x1 y1
+  if {[[$inst getMaster] getName] eq $mesh_cell} {
+    lappend mesh_orients [$inst getOrient]
+    set mesh_width  [expr {$x1 - $x0}]
+    set mesh_height [expr {$y1 - $y0}]
+  }
+}
+if {[llength [lsort -unique $mesh_orients]] != 1} {
+  error "payload SRAMs do not share one orientation: $mesh_orients"
+}
+
+# Pins lie on the west edge as drawn and on the east edge when mirrored
+set mirrored [expr {[lindex $mesh_orients 0] in {MY R180}}]
+set m5_first [expr {$mirrored ? $mesh_far_clear : $mesh_pin_clear}]
+set m5_span  [expr {$mesh_width - $mesh_pin_clear - $mesh_far_clear}]
+set m5_pairs [expr {int(floor(($m5_span - $mesh_m5_pitch / 2 - $mesh_m5_width) / $mesh_m5_pitch)) + 1}]
+set m6_pairs [expr {int(floor(($mesh_height - $mesh_m6_pitch / 2 - $mesh_m6_width) / $mesh_m6_pitch)) + 1}]
+
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells $mesh_cell -halo {1.0 0.5 1.0 0.5}
+add_pdn_stripe -grid payload -layer M5 -width $mesh_m5_width -pitch $mesh_m5_pitch \
+  -spacing [expr {$mesh_m5_pitch / 2 - $mesh_m5_width}] -offset $m5_first -number_of_straps $m5_pairs
+add_pdn_stripe -grid payload -layer M6 -width $mesh_m6_width -pitch $mesh_m6_pitch \
+  -spacing [expr {$mesh_m6_pitch / 2 - $mesh_m6_width}] -offset 0.2 -number_of_straps $m6_pairs
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M9} -cut_pitch 0.114 -max_columns 4 -dont_use_vias {.*wide.*}
 
 pdngen
 

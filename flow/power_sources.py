@@ -12,10 +12,10 @@ import sys
 # ------------------------------------------------------------------------------
 
 # The parent crosses the block with horizontal straps above M9, VDD and VSS
-# alternating every 10 um, and lands a via array on each M9 strap of the
-# same net that it crosses.
+# alternating every 10 um (a pitch of 20 um per net), and lands a via array
+# on each M9 strap of the same net that it crosses. VDD comes first, half a
+# pitch above the block's bottom edge.
 PARENT_PITCH = 20.0
-PARENT_FIRST = {"VDD": 10.0, "VSS": 20.0}
 
 # A landing keeps clear of a strap's ends
 END_CLEARANCE = 1.0
@@ -53,7 +53,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pitch", type=float, default=PARENT_PITCH, help="parent strap pitch per net, um")
     options = parser.parse_args()
+    first = {"VDD": options.pitch / 2, "VSS": options.pitch}
 
     straps = read_straps(options.def_file)
     lines = [BANNER, "[power]"]
@@ -62,11 +64,11 @@ def main():
             sys.exit(f"power_sources: no M9 strap of {net} in {options.def_file}")
         points = []
         for x, low, high in sorted(set(straps[net])):
-            y = PARENT_FIRST[net]
+            y = first[net]
             while y < high:
                 if low + END_CLEARANCE <= y <= high - END_CLEARANCE:
                     points.append(f'["M9", {x:.3f}, {y:.3f}]')
-                y += PARENT_PITCH
+                y += options.pitch
         lines.append(f"sources.{net} = [")
         lines += [f"  {point}," for point in points]
         lines.append("]")

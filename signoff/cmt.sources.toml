@@ -8,221 +8,271 @@
 
 [power]
 sources.VDD = [
-  ["M9", 3.490, 10.000],
-  ["M9", 3.490, 30.000],
-  ["M9", 3.490, 50.000],
-  ["M9", 3.490, 70.000],
-  ["M9", 3.490, 90.000],
-  ["M9", 3.490, 110.000],
-  ["M9", 3.490, 130.000],
-  ["M9", 7.290, 10.000],
-  ["M9", 7.290, 30.000],
-  ["M9", 7.290, 50.000],
-  ["M9", 7.290, 70.000],
-  ["M9", 7.290, 90.000],
-  ["M9", 7.290, 110.000],
-  ["M9", 7.290, 130.000],
-  ["M9", 15.345, 10.000],
-  ["M9", 15.345, 30.000],
-  ["M9", 15.345, 50.000],
-  ["M9", 15.345, 70.000],
-  ["M9", 15.345, 90.000],
-  ["M9", 15.345, 110.000],
-  ["M9", 15.345, 130.000],
-  ["M9", 25.900, 10.000],
-  ["M9", 25.900, 30.000],
-  ["M9", 25.900, 50.000],
-  ["M9", 25.900, 70.000],
-  ["M9", 25.900, 90.000],
-  ["M9", 25.900, 110.000],
-  ["M9", 25.900, 130.000],
-  ["M9", 29.700, 10.000],
-  ["M9", 29.700, 30.000],
-  ["M9", 29.700, 50.000],
-  ["M9", 29.700, 70.000],
-  ["M9", 29.700, 90.000],
-  ["M9", 29.700, 110.000],
-  ["M9", 29.700, 130.000],
-  ["M9", 38.222, 10.000],
-  ["M9", 38.222, 30.000],
-  ["M9", 38.222, 50.000],
-  ["M9", 38.222, 70.000],
-  ["M9", 38.222, 90.000],
-  ["M9", 38.222, 110.000],
-  ["M9", 38.222, 130.000],
-  ["M9", 48.246, 10.000],
-  ["M9", 48.246, 30.000],
-  ["M9", 48.246, 50.000],
-  ["M9", 48.246, 70.000],
-  ["M9", 48.246, 90.000],
-  ["M9", 48.246, 110.000],
-  ["M9", 48.246, 130.000],
-  ["M9", 62.267, 10.000],
-  ["M9", 62.267, 30.000],
-  ["M9", 62.267, 50.000],
-  ["M9", 62.267, 70.000],
-  ["M9", 62.267, 90.000],
-  ["M9", 62.267, 110.000],
-  ["M9", 62.267, 130.000],
-  ["M9", 76.287, 10.000],
-  ["M9", 76.287, 30.000],
-  ["M9", 76.287, 50.000],
-  ["M9", 76.287, 70.000],
-  ["M9", 76.287, 90.000],
-  ["M9", 76.287, 110.000],
-  ["M9", 76.287, 130.000],
-  ["M9", 90.308, 10.000],
-  ["M9", 90.308, 30.000],
-  ["M9", 90.308, 50.000],
-  ["M9", 90.308, 70.000],
-  ["M9", 90.308, 90.000],
-  ["M9", 90.308, 110.000],
-  ["M9", 90.308, 130.000],
-  ["M9", 107.238, 10.000],
-  ["M9", 107.238, 30.000],
-  ["M9", 107.238, 50.000],
-  ["M9", 107.238, 70.000],
-  ["M9", 107.238, 90.000],
-  ["M9", 107.238, 110.000],
-  ["M9", 107.238, 130.000],
-  ["M9", 121.259, 10.000],
-  ["M9", 121.259, 30.000],
-  ["M9", 121.259, 50.000],
-  ["M9", 121.259, 70.000],
-  ["M9", 121.259, 90.000],
-  ["M9", 121.259, 110.000],
-  ["M9", 121.259, 130.000],
-  ["M9", 135.279, 10.000],
-  ["M9", 135.279, 30.000],
-  ["M9", 135.279, 50.000],
-  ["M9", 135.279, 70.000],
-  ["M9", 135.279, 90.000],
-  ["M9", 135.279, 110.000],
-  ["M9", 135.279, 130.000],
-  ["M9", 149.300, 10.000],
-  ["M9", 149.300, 30.000],
-  ["M9", 149.300, 50.000],
-  ["M9", 149.300, 70.000],
-  ["M9", 149.300, 90.000],
-  ["M9", 149.300, 110.000],
-  ["M9", 149.300, 130.000],
-  ["M9", 159.324, 10.000],
-  ["M9", 159.324, 30.000],
-  ["M9", 159.324, 50.000],
-  ["M9", 159.324, 70.000],
-  ["M9", 159.324, 90.000],
-  ["M9", 159.324, 110.000],
-  ["M9", 159.324, 130.000],
-  ["M9", 176.149, 10.000],
-  ["M9", 176.149, 30.000],
-  ["M9", 176.149, 50.000],
-  ["M9", 176.149, 70.000],
-  ["M9", 176.149, 90.000],
-  ["M9", 176.149, 110.000],
-  ["M9", 176.149, 130.000],
-  ["M9", 192.975, 10.000],
-  ["M9", 192.975, 30.000],
-  ["M9", 192.975, 50.000],
-  ["M9", 192.975, 70.000],
-  ["M9", 192.975, 90.000],
-  ["M9", 192.975, 110.000],
-  ["M9", 192.975, 130.000],
+  ["M9", 5.340, 10.000],
+  ["M9", 5.340, 30.000],
+  ["M9", 5.340, 50.000],
+  ["M9", 5.340, 70.000],
+  ["M9", 5.340, 90.000],
+  ["M9", 5.340, 110.000],
+  ["M9", 5.340, 130.000],
+  ["M9", 9.340, 10.000],
+  ["M9", 9.340, 30.000],
+  ["M9", 9.340, 50.000],
+  ["M9", 9.340, 70.000],
+  ["M9", 9.340, 90.000],
+  ["M9", 9.340, 110.000],
+  ["M9", 9.340, 130.000],
+  ["M9", 17.785, 10.000],
+  ["M9", 17.785, 30.000],
+  ["M9", 17.785, 50.000],
+  ["M9", 17.785, 70.000],
+  ["M9", 17.785, 90.000],
+  ["M9", 17.785, 110.000],
+  ["M9", 17.785, 130.000],
+  ["M9", 21.785, 10.000],
+  ["M9", 21.785, 30.000],
+  ["M9", 21.785, 50.000],
+  ["M9", 21.785, 70.000],
+  ["M9", 21.785, 90.000],
+  ["M9", 21.785, 110.000],
+  ["M9", 21.785, 130.000],
+  ["M9", 27.750, 10.000],
+  ["M9", 27.750, 30.000],
+  ["M9", 27.750, 50.000],
+  ["M9", 27.750, 70.000],
+  ["M9", 27.750, 90.000],
+  ["M9", 27.750, 110.000],
+  ["M9", 27.750, 130.000],
+  ["M9", 31.750, 10.000],
+  ["M9", 31.750, 30.000],
+  ["M9", 31.750, 50.000],
+  ["M9", 31.750, 70.000],
+  ["M9", 31.750, 90.000],
+  ["M9", 31.750, 110.000],
+  ["M9", 31.750, 130.000],
+  ["M9", 41.610, 10.000],
+  ["M9", 41.610, 30.000],
+  ["M9", 41.610, 50.000],
+  ["M9", 41.610, 70.000],
+  ["M9", 41.610, 90.000],
+  ["M9", 41.610, 110.000],
+  ["M9", 41.610, 130.000],
+  ["M9", 49.258, 10.000],
+  ["M9", 49.258, 30.000],
+  ["M9", 49.258, 50.000],
+  ["M9", 49.258, 70.000],
+  ["M9", 49.258, 90.000],
+  ["M9", 49.258, 110.000],
+  ["M9", 49.258, 130.000],
+  ["M9", 71.083, 10.000],
+  ["M9", 71.083, 30.000],
+  ["M9", 71.083, 50.000],
+  ["M9", 71.083, 70.000],
+  ["M9", 71.083, 90.000],
+  ["M9", 71.083, 110.000],
+  ["M9", 71.083, 130.000],
+  ["M9", 75.083, 10.000],
+  ["M9", 75.083, 30.000],
+  ["M9", 75.083, 50.000],
+  ["M9", 75.083, 70.000],
+  ["M9", 75.083, 90.000],
+  ["M9", 75.083, 110.000],
+  ["M9", 75.083, 130.000],
+  ["M9", 94.908, 10.000],
+  ["M9", 94.908, 30.000],
+  ["M9", 94.908, 50.000],
+  ["M9", 94.908, 70.000],
+  ["M9", 94.908, 90.000],
+  ["M9", 94.908, 110.000],
+  ["M9", 94.908, 130.000],
+  ["M9", 107.038, 10.000],
+  ["M9", 107.038, 30.000],
+  ["M9", 107.038, 50.000],
+  ["M9", 107.038, 70.000],
+  ["M9", 107.038, 90.000],
+  ["M9", 107.038, 110.000],
+  ["M9", 107.038, 130.000],
+  ["M9", 128.863, 10.000],
+  ["M9", 128.863, 30.000],
+  ["M9", 128.863, 50.000],
+  ["M9", 128.863, 70.000],
+  ["M9", 128.863, 90.000],
+  ["M9", 128.863, 110.000],
+  ["M9", 128.863, 130.000],
+  ["M9", 132.863, 10.000],
+  ["M9", 132.863, 30.000],
+  ["M9", 132.863, 50.000],
+  ["M9", 132.863, 70.000],
+  ["M9", 132.863, 90.000],
+  ["M9", 132.863, 110.000],
+  ["M9", 132.863, 130.000],
+  ["M9", 152.688, 10.000],
+  ["M9", 152.688, 30.000],
+  ["M9", 152.688, 50.000],
+  ["M9", 152.688, 70.000],
+  ["M9", 152.688, 90.000],
+  ["M9", 152.688, 110.000],
+  ["M9", 152.688, 130.000],
+  ["M9", 160.336, 10.000],
+  ["M9", 160.336, 30.000],
+  ["M9", 160.336, 50.000],
+  ["M9", 160.336, 70.000],
+  ["M9", 160.336, 90.000],
+  ["M9", 160.336, 110.000],
+  ["M9", 160.336, 130.000],
+  ["M9", 182.161, 10.000],
+  ["M9", 182.161, 30.000],
+  ["M9", 182.161, 50.000],
+  ["M9", 182.161, 70.000],
+  ["M9", 182.161, 90.000],
+  ["M9", 182.161, 110.000],
+  ["M9", 182.161, 130.000],
+  ["M9", 186.161, 10.000],
+  ["M9", 186.161, 30.000],
+  ["M9", 186.161, 50.000],
+  ["M9", 186.161, 70.000],
+  ["M9", 186.161, 90.000],
+  ["M9", 186.161, 110.000],
+  ["M9", 186.161, 130.000],
+  ["M9", 195.781, 10.000],
+  ["M9", 195.781, 30.000],
+  ["M9", 195.781, 50.000],
+  ["M9", 195.781, 70.000],
+  ["M9", 195.781, 90.000],
+  ["M9", 195.781, 110.000],
+  ["M9", 195.781, 130.000],
 ]
 sources.VSS = [
-  ["M9", 5.316, 20.000],
-  ["M9", 5.316, 40.000],
-  ["M9", 5.316, 60.000],
-  ["M9", 5.316, 80.000],
-  ["M9", 5.316, 100.000],
-  ["M9", 5.316, 120.000],
-  ["M9", 9.476, 20.000],
-  ["M9", 9.476, 40.000],
-  ["M9", 9.476, 60.000],
-  ["M9", 9.476, 80.000],
-  ["M9", 9.476, 100.000],
-  ["M9", 9.476, 120.000],
-  ["M9", 19.745, 20.000],
-  ["M9", 19.745, 40.000],
-  ["M9", 19.745, 60.000],
-  ["M9", 19.745, 80.000],
-  ["M9", 19.745, 100.000],
-  ["M9", 19.745, 120.000],
-  ["M9", 27.716, 20.000],
-  ["M9", 27.716, 40.000],
-  ["M9", 27.716, 60.000],
-  ["M9", 27.716, 80.000],
-  ["M9", 27.716, 100.000],
-  ["M9", 27.716, 120.000],
-  ["M9", 31.876, 20.000],
-  ["M9", 31.876, 40.000],
-  ["M9", 31.876, 60.000],
-  ["M9", 31.876, 80.000],
-  ["M9", 31.876, 100.000],
-  ["M9", 31.876, 120.000],
-  ["M9", 42.622, 20.000],
-  ["M9", 42.622, 40.000],
-  ["M9", 42.622, 60.000],
-  ["M9", 42.622, 80.000],
-  ["M9", 42.622, 100.000],
-  ["M9", 42.622, 120.000],
-  ["M9", 52.646, 20.000],
-  ["M9", 52.646, 40.000],
-  ["M9", 52.646, 60.000],
-  ["M9", 52.646, 80.000],
-  ["M9", 52.646, 100.000],
-  ["M9", 52.646, 120.000],
-  ["M9", 68.267, 20.000],
-  ["M9", 68.267, 40.000],
-  ["M9", 68.267, 60.000],
-  ["M9", 68.267, 80.000],
-  ["M9", 68.267, 100.000],
-  ["M9", 68.267, 120.000],
-  ["M9", 82.287, 20.000],
-  ["M9", 82.287, 40.000],
-  ["M9", 82.287, 60.000],
-  ["M9", 82.287, 80.000],
-  ["M9", 82.287, 100.000],
-  ["M9", 82.287, 120.000],
-  ["M9", 94.708, 20.000],
-  ["M9", 94.708, 40.000],
-  ["M9", 94.708, 60.000],
-  ["M9", 94.708, 80.000],
-  ["M9", 94.708, 100.000],
-  ["M9", 94.708, 120.000],
-  ["M9", 111.638, 20.000],
-  ["M9", 111.638, 40.000],
-  ["M9", 111.638, 60.000],
-  ["M9", 111.638, 80.000],
-  ["M9", 111.638, 100.000],
-  ["M9", 111.638, 120.000],
-  ["M9", 127.359, 20.000],
-  ["M9", 127.359, 40.000],
-  ["M9", 127.359, 60.000],
-  ["M9", 127.359, 80.000],
-  ["M9", 127.359, 100.000],
-  ["M9", 127.359, 120.000],
-  ["M9", 141.379, 20.000],
-  ["M9", 141.379, 40.000],
-  ["M9", 141.379, 60.000],
-  ["M9", 141.379, 80.000],
-  ["M9", 141.379, 100.000],
-  ["M9", 141.379, 120.000],
-  ["M9", 153.700, 20.000],
-  ["M9", 153.700, 40.000],
-  ["M9", 153.700, 60.000],
-  ["M9", 153.700, 80.000],
-  ["M9", 153.700, 100.000],
-  ["M9", 153.700, 120.000],
-  ["M9", 163.724, 20.000],
-  ["M9", 163.724, 40.000],
-  ["M9", 163.724, 60.000],
-  ["M9", 163.724, 80.000],
-  ["M9", 163.724, 100.000],
-  ["M9", 163.724, 120.000],
-  ["M9", 182.183, 20.000],
-  ["M9", 182.183, 40.000],
-  ["M9", 182.183, 60.000],
-  ["M9", 182.183, 80.000],
-  ["M9", 182.183, 100.000],
-  ["M9", 182.183, 120.000],
+  ["M9", 3.340, 20.000],
+  ["M9", 3.340, 40.000],
+  ["M9", 3.340, 60.000],
+  ["M9", 3.340, 80.000],
+  ["M9", 3.340, 100.000],
+  ["M9", 3.340, 120.000],
+  ["M9", 7.340, 20.000],
+  ["M9", 7.340, 40.000],
+  ["M9", 7.340, 60.000],
+  ["M9", 7.340, 80.000],
+  ["M9", 7.340, 100.000],
+  ["M9", 7.340, 120.000],
+  ["M9", 12.320, 20.000],
+  ["M9", 12.320, 40.000],
+  ["M9", 12.320, 60.000],
+  ["M9", 12.320, 80.000],
+  ["M9", 12.320, 100.000],
+  ["M9", 12.320, 120.000],
+  ["M9", 15.785, 20.000],
+  ["M9", 15.785, 40.000],
+  ["M9", 15.785, 60.000],
+  ["M9", 15.785, 80.000],
+  ["M9", 15.785, 100.000],
+  ["M9", 15.785, 120.000],
+  ["M9", 19.785, 20.000],
+  ["M9", 19.785, 40.000],
+  ["M9", 19.785, 60.000],
+  ["M9", 19.785, 80.000],
+  ["M9", 19.785, 100.000],
+  ["M9", 19.785, 120.000],
+  ["M9", 25.750, 20.000],
+  ["M9", 25.750, 40.000],
+  ["M9", 25.750, 60.000],
+  ["M9", 25.750, 80.000],
+  ["M9", 25.750, 100.000],
+  ["M9", 25.750, 120.000],
+  ["M9", 29.750, 20.000],
+  ["M9", 29.750, 40.000],
+  ["M9", 29.750, 60.000],
+  ["M9", 29.750, 80.000],
+  ["M9", 29.750, 100.000],
+  ["M9", 29.750, 120.000],
+  ["M9", 37.210, 20.000],
+  ["M9", 37.210, 40.000],
+  ["M9", 37.210, 60.000],
+  ["M9", 37.210, 80.000],
+  ["M9", 37.210, 100.000],
+  ["M9", 37.210, 120.000],
+  ["M9", 45.434, 20.000],
+  ["M9", 45.434, 40.000],
+  ["M9", 45.434, 60.000],
+  ["M9", 45.434, 80.000],
+  ["M9", 45.434, 100.000],
+  ["M9", 45.434, 120.000],
+  ["M9", 53.658, 20.000],
+  ["M9", 53.658, 40.000],
+  ["M9", 53.658, 60.000],
+  ["M9", 53.658, 80.000],
+  ["M9", 53.658, 100.000],
+  ["M9", 53.658, 120.000],
+  ["M9", 69.083, 20.000],
+  ["M9", 69.083, 40.000],
+  ["M9", 69.083, 60.000],
+  ["M9", 69.083, 80.000],
+  ["M9", 69.083, 100.000],
+  ["M9", 69.083, 120.000],
+  ["M9", 73.083, 20.000],
+  ["M9", 73.083, 40.000],
+  ["M9", 73.083, 60.000],
+  ["M9", 73.083, 80.000],
+  ["M9", 73.083, 100.000],
+  ["M9", 73.083, 120.000],
+  ["M9", 90.508, 20.000],
+  ["M9", 90.508, 40.000],
+  ["M9", 90.508, 60.000],
+  ["M9", 90.508, 80.000],
+  ["M9", 90.508, 100.000],
+  ["M9", 90.508, 120.000],
+  ["M9", 100.973, 20.000],
+  ["M9", 100.973, 40.000],
+  ["M9", 100.973, 60.000],
+  ["M9", 100.973, 80.000],
+  ["M9", 100.973, 100.000],
+  ["M9", 100.973, 120.000],
+  ["M9", 111.438, 20.000],
+  ["M9", 111.438, 40.000],
+  ["M9", 111.438, 60.000],
+  ["M9", 111.438, 80.000],
+  ["M9", 111.438, 100.000],
+  ["M9", 111.438, 120.000],
+  ["M9", 126.863, 20.000],
+  ["M9", 126.863, 40.000],
+  ["M9", 126.863, 60.000],
+  ["M9", 126.863, 80.000],
+  ["M9", 126.863, 100.000],
+  ["M9", 126.863, 120.000],
+  ["M9", 130.863, 20.000],
+  ["M9", 130.863, 40.000],
+  ["M9", 130.863, 60.000],
+  ["M9", 130.863, 80.000],
+  ["M9", 130.863, 100.000],
+  ["M9", 130.863, 120.000],
+  ["M9", 148.288, 20.000],
+  ["M9", 148.288, 40.000],
+  ["M9", 148.288, 60.000],
+  ["M9", 148.288, 80.000],
+  ["M9", 148.288, 100.000],
+  ["M9", 148.288, 120.000],
+  ["M9", 156.512, 20.000],
+  ["M9", 156.512, 40.000],
+  ["M9", 156.512, 60.000],
+  ["M9", 156.512, 80.000],
+  ["M9", 156.512, 100.000],
+  ["M9", 156.512, 120.000],
+  ["M9", 164.736, 20.000],
+  ["M9", 164.736, 40.000],
+  ["M9", 164.736, 60.000],
+  ["M9", 164.736, 80.000],
+  ["M9", 164.736, 100.000],
+  ["M9", 164.736, 120.000],
+  ["M9", 180.161, 20.000],
+  ["M9", 180.161, 40.000],
+  ["M9", 180.161, 60.000],
+  ["M9", 180.161, 80.000],
+  ["M9", 180.161, 100.000],
+  ["M9", 180.161, 120.000],
+  ["M9", 184.161, 20.000],
+  ["M9", 184.161, 40.000],
+  ["M9", 184.161, 60.000],
+  ["M9", 184.161, 80.000],
+  ["M9", 184.161, 100.000],
+  ["M9", 184.161, 120.000],
 ]
