@@ -18,8 +18,10 @@ SIGNOFF_JOBS = 12
 SIGNOFF_ARGS =
 BENCH_JOBS   = 8
 
-# Mutants join once the bench passes, coverage at RTL freeze
-BENCH_CHECKS = lock,design,bench,coverage,mutants
+# The mutants build a bench of their own. In one command with the other
+# checks they wait for the bench to pass, so they run as a second command.
+BENCH_CHECKS  = lock,design,bench,coverage
+MUTANT_CHECKS = mutants
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -39,7 +41,7 @@ CI_CHECKS      ?=
 
 include checks/checks.mk
 
-.PHONY: all tech synth equiv equiv-placed early bench ci signoff signoff-run clean FORCE
+.PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants ci signoff signoff-run clean FORCE
 
 all: synth
 
@@ -125,9 +127,16 @@ EARLY_INPUT = $(if $(PLACED_DEF),$(PLACED_DEF),$(NETLIST))
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(JOBS) --out $(BUILD)/early
 
-bench:
+# The mutants take longest, so they start first under make -j
+bench: mutants bench-checks
+
+bench-checks:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/bench
 
+mutants:
+	signoff run $(CONFIG) --only $(MUTANT_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/mutants
+
+# Each rule writes files of its own, so CI runs these with make -j
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
 # The whole run, then the project's own checks and the path report, which

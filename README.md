@@ -128,20 +128,25 @@ place-and-route, simulation and equivalence tools described in
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -k -j 4 --output-sync=target ci
 
-It runs `signoff run signoff/cmt.toml --only lock,design,bench,coverage,mutants`,
-synthesis, the equivalence check of the synthesized netlist against the RTL,
-the floorplan and placement stages (which fail on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the equivalence check of the placed, scan-stitched netlist against the RTL,
-`signoff run --early` on the placed DEF, and the floorplan and scan check with
-its bad case.
+It runs two sign-off commands side by side:
+`signoff run signoff/cmt.toml --only lock,design,bench,coverage` and
+`signoff run signoff/cmt.toml --only mutants`. The mutants build a bench of
+their own, and in one command they would wait for the first bench to pass.
+Beside these run synthesis, the equivalence check of the synthesized netlist
+against the RTL, the floorplan and placement stages (which fail on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the equivalence check of the placed, scan-stitched
+netlist against the RTL, `signoff run --early` on the placed DEF, and the
+floorplan and scan check with its bad case. Each rule writes files of its own,
+so only their dependencies order them.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make bench` | sign-off's bench, coverage and mutant checks, as the two commands `make bench-checks` and `make mutants` |
 | `make synth` | technology set-up and synthesis into `build/cmt/synth` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
