@@ -27,11 +27,13 @@ set strap_clear   6.0
 
 # An SRAM draws its current at its centre, so four narrow straps cross each
 # SRAM there. At a 1.9 um pitch the grid generator dropped every second one.
-# Channel straps keep edge_inset from the macro edge, clear of the halo.
+# Channel straps keep edge_inset from the macro edge, clear of the halo,
+# and the two nets at an edge stand channel_pair apart, 1.2 um of spacing.
 set narrow_width  0.96
 set narrow_pitch  2.0
 set split_gap     16.0
 set edge_inset    1.8
+set channel_pair  2.8
 set edge_shift    3.0
 
 # ------------------------------------------------------------------------------
@@ -98,16 +100,17 @@ set ordered [concat [lsearch -all -inline -index 1 -exact $pairs 0] \
 set straps {}
 foreach pair $ordered {
   lassign $pair center side kind gap
-  # Rails end at both macro edges of a channel, so VSS runs along each edge
-  # and VDD between. A wide channel gets a VDD near each edge and VSS between.
+  # Rails end at both macro edges of a channel, so both nets run close to
+  # each edge. A wide channel also gets a VSS strap in its middle.
   if {$kind eq "channel"} {
     if {$gap > $split_gap} {
-      set offsets [list $edge_inset [expr {$edge_inset + $pair_distance}] [expr {$gap / 2}] \
-                     [expr {$gap - $edge_inset - $pair_distance}] [expr {$gap - $edge_inset}]]
+      set offsets [list $edge_inset [expr {$edge_inset + $channel_pair}] [expr {$gap / 2}] \
+                     [expr {$gap - $edge_inset - $channel_pair}] [expr {$gap - $edge_inset}]]
       set nets {VSS VDD VSS VDD VSS}
     } else {
-      set offsets [list $edge_inset [expr {$gap / 2}] [expr {$gap - $edge_inset}]]
-      set nets {VSS VDD VSS}
+      set offsets [list $edge_inset [expr {$edge_inset + $channel_pair}] \
+                     [expr {$gap - $edge_inset - $channel_pair}] [expr {$gap - $edge_inset}]]
+      set nets {VDD VSS VDD VSS}
     }
     foreach offset $offsets net $nets {
       lappend straps [list [expr {$center + $offset}] $net $strap_width]
