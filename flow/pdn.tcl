@@ -27,13 +27,14 @@ set strap_clear   6.0
 
 # An SRAM draws its current at its centre, so four narrow straps cross each
 # SRAM there. At a 1.9 um pitch the grid generator dropped every second one.
-# Channel straps keep edge_inset from the macro edge, clear of the halo,
-# and the two nets at an edge stand channel_pair apart, 1.2 um of spacing.
+# Channel straps keep edge_inset from the macro edge, clear of the halo.
+# The grid generator leaves out a 1.6 um strap that stands 2.8 um from
+# another, so channel straps keep strap_gap from every strap.
 set narrow_width  0.96
 set narrow_pitch  2.0
 set split_gap     16.0
 set edge_inset    1.8
-set channel_pair  2.8
+set strap_gap     3.4
 set edge_shift    3.0
 
 # ------------------------------------------------------------------------------
@@ -92,28 +93,34 @@ foreach macro $pdn_macros {
   }
 }
 
-# Straps keep a pair distance apart. Edge pairs come last and give way
-# outward by up to edge_shift, or are left out where a channel pair is near.
+# SRAM straps come first, then channel straps where they keep strap_gap
+# from those. Edge pairs come last and give way outward by up to
+# edge_shift, or are left out where a channel strap is near.
 set pairs [lsort -real -index 0 [lsort -unique $pairs]]
-set ordered [concat [lsearch -all -inline -index 1 -exact $pairs 0] \
+set ordered [concat [lsearch -all -inline -index 2 -exact $pairs draw] \
+                    [lsearch -all -inline -index 2 -exact $pairs channel] \
                     [lsearch -all -inline -index 1 -not -exact $pairs 0]]
 set straps {}
 foreach pair $ordered {
   lassign $pair center side kind gap
-  # Rails end at both macro edges of a channel, so both nets run close to
-  # each edge. A wide channel also gets a VSS strap in its middle.
+  # Rails end at both macro edges of a channel, so each edge gets a strap
+  # of one net at edge_inset and of the other a pair distance further in.
+  # A wide channel also gets a VSS strap in its middle.
   if {$kind eq "channel"} {
     if {$gap > $split_gap} {
-      set offsets [list $edge_inset [expr {$edge_inset + $channel_pair}] [expr {$gap / 2}] \
-                     [expr {$gap - $edge_inset - $channel_pair}] [expr {$gap - $edge_inset}]]
+      set offsets [list $edge_inset [expr {$edge_inset + $pair_distance}] [expr {$gap / 2}] \
+                     [expr {$gap - $edge_inset - $pair_distance}] [expr {$gap - $edge_inset}]]
       set nets {VSS VDD VSS VDD VSS}
     } else {
-      set offsets [list $edge_inset [expr {$edge_inset + $channel_pair}] \
-                     [expr {$gap - $edge_inset - $channel_pair}] [expr {$gap - $edge_inset}]]
+      set offsets [list $edge_inset [expr {$edge_inset + $pair_distance}] \
+                     [expr {$gap - $edge_inset - $pair_distance}] [expr {$gap - $edge_inset}]]
       set nets {VDD VSS VDD VSS}
     }
     foreach offset $offsets net $nets {
-      lappend straps [list [expr {$center + $offset}] $net $strap_width]
+      set x [expr {$center + $offset}]
+      if {[strap_is_clear $straps $x $strap_gap]} {
+        lappend straps [list $x $net $strap_width]
+      }
     }
     continue
   }
@@ -267,6 +274,30 @@ add_pdn_connect -grid payload -layers {M5 M6}
 add_pdn_connect -grid payload -layers {M6 M9} -cut_pitch 0.114 -max_columns 4 -dont_use_vias {.*wide.*}
 
 pdngen
+
+# Every planned M9 strap must have been built
+set built {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$pdn_block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend built [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $pdn_dbu}] $net_name]
+      }
+    }
+  }
+}
+foreach strap $placed {
+  lassign $strap x net
+  set found 0
+  foreach shape $built {
+    if {[lindex $shape 1] eq $net && abs([lindex $shape 0] - $x) < 0.01} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error [format "the %s strap planned at x = %.3f um was not built" $net $x]
+  }
+}
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -22,13 +22,6 @@ sources.VDD = [
   ["M9", 9.340, 90.000],
   ["M9", 9.340, 110.000],
   ["M9", 9.340, 130.000],
-  ["M9", 12.320, 10.000],
-  ["M9", 12.320, 30.000],
-  ["M9", 12.320, 50.000],
-  ["M9", 12.320, 70.000],
-  ["M9", 12.320, 90.000],
-  ["M9", 12.320, 110.000],
-  ["M9", 12.320, 130.000],
   ["M9", 17.785, 10.000],
   ["M9", 17.785, 30.000],
   ["M9", 17.785, 50.000],
@@ -57,13 +50,20 @@ sources.VDD = [
   ["M9", 31.750, 90.000],
   ["M9", 31.750, 110.000],
   ["M9", 31.750, 130.000],
-  ["M9", 50.858, 10.000],
-  ["M9", 50.858, 30.000],
-  ["M9", 50.858, 50.000],
-  ["M9", 50.858, 70.000],
-  ["M9", 50.858, 90.000],
-  ["M9", 50.858, 110.000],
-  ["M9", 50.858, 130.000],
+  ["M9", 41.610, 10.000],
+  ["M9", 41.610, 30.000],
+  ["M9", 41.610, 50.000],
+  ["M9", 41.610, 70.000],
+  ["M9", 41.610, 90.000],
+  ["M9", 41.610, 110.000],
+  ["M9", 41.610, 130.000],
+  ["M9", 49.258, 10.000],
+  ["M9", 49.258, 30.000],
+  ["M9", 49.258, 50.000],
+  ["M9", 49.258, 70.000],
+  ["M9", 49.258, 90.000],
+  ["M9", 49.258, 110.000],
+  ["M9", 49.258, 130.000],
   ["M9", 71.083, 10.000],
   ["M9", 71.083, 30.000],
   ["M9", 71.083, 50.000],
@@ -78,13 +78,20 @@ sources.VDD = [
   ["M9", 75.083, 90.000],
   ["M9", 75.083, 110.000],
   ["M9", 75.083, 130.000],
-  ["M9", 108.638, 10.000],
-  ["M9", 108.638, 30.000],
-  ["M9", 108.638, 50.000],
-  ["M9", 108.638, 70.000],
-  ["M9", 108.638, 90.000],
-  ["M9", 108.638, 110.000],
-  ["M9", 108.638, 130.000],
+  ["M9", 94.908, 10.000],
+  ["M9", 94.908, 30.000],
+  ["M9", 94.908, 50.000],
+  ["M9", 94.908, 70.000],
+  ["M9", 94.908, 90.000],
+  ["M9", 94.908, 110.000],
+  ["M9", 94.908, 130.000],
+  ["M9", 107.038, 10.000],
+  ["M9", 107.038, 30.000],
+  ["M9", 107.038, 50.000],
+  ["M9", 107.038, 70.000],
+  ["M9", 107.038, 90.000],
+  ["M9", 107.038, 110.000],
+  ["M9", 107.038, 130.000],
   ["M9", 128.863, 10.000],
   ["M9", 128.863, 30.000],
   ["M9", 128.863, 50.000],
@@ -99,13 +106,20 @@ sources.VDD = [
   ["M9", 132.863, 90.000],
   ["M9", 132.863, 110.000],
   ["M9", 132.863, 130.000],
-  ["M9", 161.936, 10.000],
-  ["M9", 161.936, 30.000],
-  ["M9", 161.936, 50.000],
-  ["M9", 161.936, 70.000],
-  ["M9", 161.936, 90.000],
-  ["M9", 161.936, 110.000],
-  ["M9", 161.936, 130.000],
+  ["M9", 152.688, 10.000],
+  ["M9", 152.688, 30.000],
+  ["M9", 152.688, 50.000],
+  ["M9", 152.688, 70.000],
+  ["M9", 152.688, 90.000],
+  ["M9", 152.688, 110.000],
+  ["M9", 152.688, 130.000],
+  ["M9", 160.336, 10.000],
+  ["M9", 160.336, 30.000],
+  ["M9", 160.336, 50.000],
+  ["M9", 160.336, 70.000],
+  ["M9", 160.336, 90.000],
+  ["M9", 160.336, 110.000],
+  ["M9", 160.336, 130.000],
   ["M9", 182.161, 10.000],
   ["M9", 182.161, 30.000],
   ["M9", 182.161, 50.000],
@@ -177,6 +191,12 @@ sources.VSS = [
   ["M9", 45.434, 80.000],
   ["M9", 45.434, 100.000],
   ["M9", 45.434, 120.000],
+  ["M9", 53.658, 20.000],
+  ["M9", 53.658, 40.000],
+  ["M9", 53.658, 60.000],
+  ["M9", 53.658, 80.000],
+  ["M9", 53.658, 100.000],
+  ["M9", 53.658, 120.000],
   ["M9", 69.083, 20.000],
   ["M9", 69.083, 40.000],
   ["M9", 69.083, 60.000],
@@ -201,6 +221,12 @@ sources.VSS = [
   ["M9", 100.973, 80.000],
   ["M9", 100.973, 100.000],
   ["M9", 100.973, 120.000],
+  ["M9", 111.438, 20.000],
+  ["M9", 111.438, 40.000],
+  ["M9", 111.438, 60.000],
+  ["M9", 111.438, 80.000],
+  ["M9", 111.438, 100.000],
+  ["M9", 111.438, 120.000],
   ["M9", 126.863, 20.000],
   ["M9", 126.863, 40.000],
   ["M9", 126.863, 60.000],
@@ -225,6 +251,12 @@ sources.VSS = [
   ["M9", 156.512, 80.000],
   ["M9", 156.512, 100.000],
   ["M9", 156.512, 120.000],
+  ["M9", 164.736, 20.000],
+  ["M9", 164.736, 40.000],
+  ["M9", 164.736, 60.000],
+  ["M9", 164.736, 80.000],
+  ["M9", 164.736, 100.000],
+  ["M9", 164.736, 120.000],
   ["M9", 180.161, 20.000],
   ["M9", 180.161, 40.000],
   ["M9", 180.161, 60.000],
