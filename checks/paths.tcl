@@ -59,7 +59,7 @@ proc enable_loads {net} {
         set output [$other getNet]
       }
     }
-    if {[regexp {^(BUF|HB|INV)} $master] && $output ne "NULL"} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $output ne "NULL"} {
       lappend loads {*}[enable_loads $output]
     } else {
       lappend loads [list [$inst getName]/[[$iterm getMTerm] getName] [string match ICG* $master]]
