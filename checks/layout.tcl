@@ -37,16 +37,24 @@ proc read_layout {path} {
 
 # With a built tree the port budgets count from the registers' mean clock
 # arrival, which the constraints look up only when clock_tree_built is set
-proc read_timing {sdc_file {tree_built 1} {corner SS}} {
+proc read_libraries {corner} {
   global kit
   if {![info exists kit(LIBS_$corner)]} {
     check_fail "cannot run: the kit set-up has no corner $corner"
   }
+  foreach lib [concat $kit(LIBS_$corner) $kit(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Port delays count from the registers' mean clock arrival when the SDC is
+# read, so a check that times ports loads the parasitics first
+proc read_timing {sdc_file {tree_built 1} {corner SS} {libraries 1}} {
   if {![file readable $sdc_file]} {
     check_fail "cannot run: no constraints $sdc_file"
   }
-  foreach lib [concat $kit(LIBS_$corner) $kit(MACRO_LIBS)] {
-    read_liberty $lib
+  if {$libraries} {
+    read_libraries $corner
   }
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file

@@ -90,7 +90,7 @@ switch $::env(STAGE) {
   extracted {
     check_env {DEF_FILE SDC_FILE}
     read_layout $::env(DEF_FILE)
-    read_timing $::env(SDC_FILE)
+    read_libraries SS
     if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
       read_spef $::env(SPEF_FILE)
     } elseif {[routed [ord::get_db_block]]} {
@@ -98,6 +98,7 @@ switch $::env(STAGE) {
     } else {
       check_fail "cannot run: $::env(DEF_FILE) is not routed and no SPEF_FILE is given"
     }
+    read_timing $::env(SDC_FILE) 1 SS 0
   }
   default {
     check_fail "cannot run: unknown stage $::env(STAGE)"

@@ -17,9 +17,29 @@ read_layout $::env(DEF_FILE)
 if {![file readable $::env(NETLIST_FILE)]} {
   check_fail "cannot run: no netlist $::env(NETLIST_FILE)"
 }
-read_timing $::env(SDC_FILE) 1 $::env(CORNER)
-
+read_libraries $::env(CORNER)
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+#  Parasitics, ahead of the constraints
+# ------------------------------------------------------------------------------
+
+# The port delays follow the registers' mean clock arrival, which the SDC
+# measures when it is read, so the wires must be known by then
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  if {![file readable $::env(SPEF_FILE)]} {
+    check_fail "cannot run: no parasitics $::env(SPEF_FILE)"
+  }
+  read_spef $::env(SPEF_FILE)
+  set source "parasitics from $::env(SPEF_FILE)"
+} elseif {[routed $block]} {
+  set_via_resistance
+  extract_for_timing paths
+  set source "parasitics extracted with the platform's via resistance"
+} else {
+  check_fail "cannot run: $::env(DEF_FILE) is not routed and no SPEF_FILE is given"
+}
+read_timing $::env(SDC_FILE) 1 $::env(CORNER) 0
 
 # ------------------------------------------------------------------------------
 #  Clock gates held open
@@ -91,24 +111,6 @@ if {[llength [held_gate_pins]] > 0} {
   if {[llength $still_held] > 0} {
     check_fail "cannot run: [llength $still_held] clock gate pins held at 1, first [lindex $still_held 0]"
   }
-}
-
-# ------------------------------------------------------------------------------
-#  Parasitics
-# ------------------------------------------------------------------------------
-
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  if {![file readable $::env(SPEF_FILE)]} {
-    check_fail "cannot run: no parasitics $::env(SPEF_FILE)"
-  }
-  read_spef $::env(SPEF_FILE)
-  set source "parasitics from $::env(SPEF_FILE)"
-} elseif {[routed $block]} {
-  set_via_resistance
-  extract_for_timing paths
-  set source "parasitics extracted with the platform's via resistance"
-} else {
-  check_fail "cannot run: $::env(DEF_FILE) is not routed and no SPEF_FILE is given"
 }
 
 # ------------------------------------------------------------------------------
