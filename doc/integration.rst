@@ -12,8 +12,8 @@ Commit unit: integration
 ``cmt`` is the exception and interrupt commit unit of one SMT2 core, and
 the server processor carries one in each of its 128 cores. It is delivered
 as one hardened, flat block on ASAP7 with its supply pins on M9. Its ports,
-registers and behaviour are given in ``doc/interface.rst``, and its sizes,
-floorplan and timing budgets in ``doc/specification.rst``.
+registers and behaviour are given in "Commit unit: interface", and its sizes,
+floorplan and timing budgets in "Commit unit: specification".
 
 2 Views
 =======
@@ -200,7 +200,7 @@ The two resets are independent. Either may be asserted alone, in
 mid-traffic, and they may be released in any order. While the core is in
 reset the slave answers ERROR, and an ``hclk`` reset leaves the core
 registers as they are. The outcome of an access in flight and the end of
-the ERROR window are given in ``doc/interface.rst``, section 4.3. In scan
+the ERROR window are given in "Commit unit: interface", section 4.3. In scan
 test (``test_mode`` high) ``rst_core_n`` bypasses the core reset
 synchronizer.
 
@@ -216,21 +216,38 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps. The
 parent feeds them from above with horizontal supply straps of its own,
 VDD and VSS alternating every 10 um, so that each net has a strap every
 20 um. VDD straps cross the block at y = 10 + 20k um and VSS straps at
-y = 20 + 20k um, counted from the block's lower edge. The parent lands a
-via array on each M9 strap of the same net that it crosses, and these
-crossings are the feed points. Sign-off feeds the grid at exactly these
-points, listed in ``signoff/cmt.sources.toml``, which
-``flow/power_sources.py`` writes from the final DEF. A parent that feeds
-the block more sparsely adds drop along the M9 straps, at about 0.25 ohm
-per um of strap.
+y = 20 + 20k um, counted from the block's lower edge. In this kit the only
+layer above M9 is the pad layer (``Pad``), so the parent's straps are drawn
+on it and land on each M9 strap of the same net that they cross with a V9
+array (via rule ``Pad_M9``). The pad layer's wide-metal spacing is 2 um, and
+its density must stay within 20 to 80% in every 100 um window, which straps
+of 4 to 6 um at this pitch meet. These crossings are the feed points.
+Sign-off feeds the grid at exactly these points, listed in
+``signoff/cmt.sources.toml``, which ``flow/power_sources.py`` writes from
+the final DEF.
 
 The static drop limit of 2% per rail covers the whole path from the bumps
 to the cells. The drops of the levels of a hierarchy add, so the limit is
-divided between them. The plan gave the block half of it, measured from its
-feed points. As built, the block drops 1.91% on VDD and 1.63% on VSS from
-these feed points (specification, section 7.3), so the chip grid must
-deliver to them within 0.09% on VDD and 0.37% on VSS, or the block's share
-must be reduced with more supply metal over its SRAMs.
+divided between them, and the block takes half of it, 1.0% (7 mV), from its
+feed points. The block's drop is given in the table below for the feed
+points at 20 um per net and, for a sparser parent, at 40 um per net
+(``make ir-feed40``).
+
+============================= ============ ============
+Feed points                   VDD          VSS
+============================= ============ ============
+20 um per net (``full-4``)    1.05%        0.83%
+40 um per net (``feed-40``)   1.25%        0.89%
+============================= ============ ============
+
+At 40 um the SRAMs drop up to 0.88% (checkpoint) and 0.78% (payload),
+against 0.48% and 0.62% at 20 um. The worst cell is the same clock root
+buffer at both pitches, since its drop lies in the rails around it.
+
+At 20 um per net the block takes 1.05% on VDD, 0.05% over its share, so
+the chip grid is left 0.95% on VDD and 1.17% on VSS from its bumps to the
+feed points. All these figures rest on the SRAMs' abstract models and are
+estimates.
 
 6 Scan
 ======

@@ -12,7 +12,7 @@ entries per cycle, and on a fault, an interrupt or a serializing entry it
 flushes the thread, returns a saved rename map and redirects fetch. This
 document gives everything that is seen at the ports and in the registers,
 fully enough to build a testbench from. The block-level description, sizes
-and timing budgets are in the specification (``doc/specification.rst``).
+and timing budgets are in the specification ("Commit unit: specification").
 
 1 Conventions
 =============

@@ -25,7 +25,7 @@ about 48,000 instances and eight SRAM macros one level fits the tools, and
 it keeps the recovery loop and the rename edge, the two critical structures,
 in one timing graph. The kit is ASAP7. LVT is the base cell flavour, SLVT is
 capped (section 9.4) and RVT is free for leakage recovery. Ports, registers, parameters and the behaviour seen at the ports
-are specified in ``doc/interface.rst``, and this document does not repeat
+are specified in "Commit unit: interface", and this document does not repeat
 them.
 
 2 Clocks, resets and modes
@@ -91,7 +91,7 @@ reset by a synchronized copy of the core reset. An ``hclk`` reset alone
 returns the AHB slave to idle and abandons any access in flight. The core
 registers, the vector bases and masks included, keep their values, and the
 core side goes on retiring. The port-level outcome of each case, including
-an access in flight, is given in ``doc/interface.rst``, section 4.3.
+an access in flight, is given in "Commit unit: interface", section 4.3.
 
 2.4 Clock crossing
 ------------------
@@ -201,7 +201,7 @@ stop mask of one thread is done in one cycle.
 
 Independently of the retire turn, ``recovery_ctrl`` examines the head entry
 of each thread in each cycle and registers at most one decision for it, by
-the priority given in ``doc/interface.rst``, section 3.1. A decision stops
+the priority given in "Commit unit: interface", section 3.1. A decision stops
 that thread's retirement in the same cycle and freezes its head until the
 restore has gone out, so no entry is both retired and flushed. Because the
 check does not wait for the retire turn, a thread whose head faults is
@@ -214,7 +214,7 @@ unreported. An interrupt is never decided while the head is a serializing
 entry, done or not: the entry may have read a device or changed system
 state, so it must retire and not run again. A thread that waits for an
 interrupt parks on an ordinary entry that is never completed
-(``doc/interface.rst``, section 3.1).
+("Commit unit: interface", section 3.1).
 
 The recovery needs the payload (PC and checkpoint ID) of the frozen head.
 Each thread keeps a copy of its head payload tagged with the entry index.
@@ -229,7 +229,7 @@ written, and it stays within the loop limit as counted.
 ---------------------
 
 The loop limit and the way it is counted are given in
-``doc/interface.rst``, section 3.3. The planned schedule for a fault at a
+"Commit unit: interface", section 3.3. The planned schedule for a fault at a
 head that has been in place for two cycles or more is given in the table
 below.
 
@@ -426,17 +426,28 @@ and M9 and the rails on M1 and M2.
 7.1 Structure
 -------------
 
-The grid has followpin rails on M1 and M2 and straps of both nets on M8
-and M9, 1.6 um wide. M8 runs parallel to the rails, so only the upright M9
-straps reach a row. Via stacks join each M9 strap to the rails of its net
-and to the M4 supply pins of the SRAMs it crosses. The M8 straps join the
-M9 straps into a mesh. The block's supply pins (``VDD``, ``VSS``) are its M9
-straps.
+The grid has followpin rails on M1 and M2 and upright M9 straps of both
+nets, 1.6 um wide. Via stacks join each M9 strap to the rails of its net
+and to the M4 supply pins of the checkpoint SRAMs that it crosses. The
+block's supply pins (``VDD``, ``VSS``) are its M9 straps. M8 is not used,
+because an M8 strap along the rows would cut the other net's rails off
+their M9 stacks.
 
-M9 straps of both nets are placed from the floorplan over each checkpoint
-channel, over each gap between macros and over each payload SRAM column,
-and each macro is crossed by at least one strap of each net. Elsewhere the
-straps follow a regular pitch, bounded by the drop as derived below.
+Each payload SRAM carries its own M5 and M6 mesh. M5 straps 0.12 um wide at
+a 1.2 um pitch cross all of its M4 supply pins, with a V4 cut at each
+crossing of a pin of the same net, and stay 1 um clear of its signal pin
+edge. M6 straps 0.288 um wide at a 1.536 um pitch join the M5 straps with
+V5 arrays and reach the M9 straps through stacks of three rows and four
+columns of cuts. The payload columns carry no north traffic, so M5 and M6
+over them take no tracks from the north pins or the checkpoint channels.
+
+M9 straps are placed from the floorplan. Four narrow straps, 0.96 um wide
+at a 2.0 um pitch, cross every SRAM at its centre, where it draws its
+current. Each channel between two macros gets a strap of each net near
+each macro edge, 1.8 um and 4.6 um from it, since the rails end there, and
+a channel wider than 16 um also gets a VSS strap in its middle. Rows that
+start at a macro edge with no macro across get a pair at that edge.
+Elsewhere pairs fill every gap wider than the regular pitch, derived below.
 
 7.2 Strap pitch
 ---------------
@@ -444,7 +455,7 @@ straps follow a regular pitch, bounded by the drop as derived below.
 Sign-off judges the static drop at the typical corner, so the 2% limit is
 14 mV on each supply net. Drops across a hierarchy add, and the block takes half
 of the limit (7 mV), leaving the other half to the chip grid above its
-feed points (``doc/integration.rst``, section 5). The inputs to the bound
+feed points ("Commit unit: integration", section 5). The inputs to the bound
 are given in the table below.
 
 =================================== ============== ====================================
@@ -487,32 +498,46 @@ carries straps of both nets.
 
 The grid as built differs from the bound above. A drop estimate at
 placement gave 2.8% on the rails at 40 um per net, so the M9 straps are 1.6
-um wide at 20 um per net, placed from the floorplan over every channel, gap
-and SRAM. M8 carries straps only over the SRAMs, at 12 um, because an M8
-strap along the rows would cut the other net's rails off their M9 stacks.
-The first sign-off power of the workload (check run ``grid-1`` in
-``runs/full-1.rst``) is 63 mW, of which 48 mW is in the SRAMs by their
-Liberty views and the given macro powers, against the 33 mW assumed above.
+um wide at 20 um per net. The first sign-off power of the workload (check
+run ``grid-1`` in ``runs/full-1.rst``) is 63 mW, of which 48 mW is in the
+SRAMs by their Liberty views, against the 33 mW assumed above.
 
-With one strap of each net over a payload SRAM, the drop was 2.27% on VDD
-at that SRAM. Each of its M4 supply pins reaches M9 through a via stack
-with a single V5 cut, 1.6 um along the pin from where the SRAM draws its
-current, and that stack and pin carried most of the drop. Each payload SRAM
-now carries four straps 0.96 um wide, VDD and VSS alternating at 1.9 um
-around its centre, so each pin has two stacks of each net near the current.
-Each 20 um checkpoint channel carries two pairs, at a quarter and three
-quarters of its width, since its rails reached 10 um from a single pair.
-The SRAM stacks have at most four via columns, which keeps their M7 pads
-within the 0.64 um width rule and their M5 pads off an even multiple of
-the M5 width.
+The drop analysis draws each SRAM's current at its centre, from every M4
+supply pin. With M9 stacks on the pins only, each pin's current crossed up
+to 2.85 um of M4 and a stack of about 20 ohm with a single V5 cut, and M8
+straps over the SRAMs took the room of two thirds of the stacks. The whole
+run ``full-2`` measured 1.91% on VDD and 1.63% on VSS, at the payload
+SRAMs. The mesh over each payload SRAM, the narrow straps over every SRAM's
+centre, the removal of M8 and the channel straps of section 7.1 took the
+SRAMs to at most 0.62% (check runs ``grid-3`` and ``grid-4``,
+``runs/grid-3.rst``), so the standard cells at the channel edges now set
+the drop.
+
+The whole run ``full-4`` (``runs/full-4.rst``) measured 1.05% on VDD and
+0.83% on VSS at 63.2 mW, within the 2% limit but 0.05% over the block's
+share of 1.0% on VDD. Its drop map is given in the table below, in
+millivolts, by ``make ir-map``.
+
+==================== ===== ===== ==============================================
+Region               VDD   VSS   Worst instance
+==================== ===== ===== ==============================================
+payload SRAMs        4.33  2.62  bank 0 (VDD), bank 2 (VSS)
+checkpoint SRAMs     2.84  3.34  pair 0, thread 1
+standard cells       7.37  5.82  clock root buffer at (61.67, 76.41) (VDD)
+five densest rows    5.82  5.13  north input flops in the control channel
+==================== ===== ===== ==============================================
+
+The worst cell is the root buffer of a gated clock's tree, which switches
+a large load every cycle through the thin rails around it. The next limit
+is therefore the rails and stacks under the clock tree's root buffers and
+the north input flops, not the SRAMs. On the cells of ``ir-base``, the
+project's own run of the same drop analysis with M9 pairs every 10 um took
+the cells' drop on VDD from 7.6 to 4.9 mV. That grid, or straps placed at
+the tree's roots, has not been built or judged by sign-off.
 
 Sign-off feeds the grid at the parent's feed points, every 20 um along each
-strap (``doc/integration.rst``, section 5). The whole run ``full-2``
-(``runs/full-2.rst``) measured 1.91% on VDD and 1.63% on VSS, both at the
-payload SRAMs, at 62.9 mW. This is within the 2% limit, but above the half
-share planned in section 7.2, so the chip grid is left 0.09% on VDD from its
-bumps to the feed points. Both figures rest on the SRAMs' abstract models
-and are estimates.
+strap ("Commit unit: integration", section 5). All drop figures rest on the
+SRAMs' abstract models and are estimates.
 
 8 Scan and clock gating
 =======================
@@ -650,14 +675,14 @@ comparison on the signed-off run is a hand-off item.
 The margins are given in the table below, with the worst losses that they
 are taken from.
 
-============= ========= ============= ===========================
+============= ========= ============= =========================
 Stage         Margin ps Worst loss ps Run
-============= ========= ============= ===========================
-synthesis     407       406.5         baseline build of ef12baa
-placement     224       223.4         baseline build of ef12baa
-clock tree    145       144.6         baseline build of ef12baa
-global route  27        26.5          baseline build of ef12baa
-============= ========= ============= ===========================
+============= ========= ============= =========================
+synthesis     407       406.5         ``ir-base`` (``ef12baa``)
+placement     224       223.4         ``ir-base`` (``ef12baa``)
+clock tree    145       144.6         ``ir-base`` (``ef12baa``)
+global route  27        26.5          ``ir-base`` (``ef12baa``)
+============= ========= ============= =========================
 
 The largest losses fall on endpoints that keep hundreds of picoseconds of
 slack. From synthesis, the worst is the first stage of the AHB acknowledge
@@ -678,7 +703,7 @@ placement, 141 ps from the clock tree or 19 ps from global routing.
 11.1 Testbench
 --------------
 
-This specification, ``doc/interface.rst`` and the reference model
+This specification, "Commit unit: interface" and the reference model
 (``model/cmt_model.sv``) come before the RTL. The self-checking testbench
 is written from them by someone other than the RTL's author. It compares
 the outputs with the model in each cycle, valid or not, and ends with

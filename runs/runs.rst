@@ -33,6 +33,11 @@ grid-1         2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  0        25 
 grid-2         2026-12-20 46d2415 sign-off   n/a      n/a      n/a  0        43    n/a        full-2.rst
 audit-1        2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  n/a      n/a   n/a        full-2.rst
 full-2         2026-12-20 dd8a094 sign-off   +66.2    0        +6.0 0        0     6,398.6    full-2.rst
+ir-base        2026-12-20 ef12baa sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
+grid-3         2026-12-20 9f870d4 sign-off   n/a      n/a      n/a  0        0     n/a        grid-3.rst
+grid-4         2026-12-20 working sign-off   n/a      n/a      n/a  0        0     n/a        grid-3.rst
+grid-5         2026-12-20 f0c67b6 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
+feed-40        2026-12-20 b024702 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
