@@ -201,7 +201,8 @@ def read_margins(path):
     margins = {}
     for line in result.stdout.splitlines():
         stage, setup, hold = line.split()
-        margins[stage] = (float(setup), float(hold))
+        # A stage that repairs no hold gives its hold margin as "-"
+        margins[stage] = (float(setup), None if hold == "-" else float(hold))
     if not margins:
         raise TableError(f"{path} gives no stage margin")
     return margins
@@ -254,7 +255,7 @@ def margins_include(options, name):
         margin = next((margins[alias] for alias in aliases if alias in margins), None)
         result = next((measured[alias] for alias in aliases if alias in measured), None)
         setup = f"{margin[0]:g}" if margin else "none"
-        hold = f"{margin[1]:g}" if margin else "none"
+        hold = f"{margin[1]:g}" if margin and margin[1] is not None else "none"
         if result:
             endpoints, _, _, loss, escapes, endpoint = result
             note = ""

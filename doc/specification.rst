@@ -697,6 +697,13 @@ Of the endpoints with less than 150 ps after
 extraction, none lost more than 208 ps from synthesis, 184 ps from
 placement, 141 ps from the clock tree or 19 ps from global routing.
 
+With these margins the whole run ``full-4`` lost at most 427.5 ps from
+synthesis, 283.9 ps from placement, 169.1 ps from the clock tree and
+24.3 ps from global routing, with no escape (``runs/full-4.rst``). By the
+rule above these are the margins of the next complete run, so the rule
+does not settle while the worst losses fall on endpoints that keep
+hundreds of picoseconds.
+
 11 Verification and sign-off
 ============================
 
