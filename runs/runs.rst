@@ -38,6 +38,8 @@ grid-3         2026-12-20 9f870d4 sign-off   n/a      n/a      n/a  0        0  
 grid-4         2026-12-20 working sign-off   n/a      n/a      n/a  0        0     n/a        grid-3.rst
 grid-5         2026-12-20 f0c67b6 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
 feed-40        2026-12-20 b024702 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
+full-3         2026-12-20 9d2e6af sign-off   +124.9   0        +4.1 0        0     n/a        full-4.rst
+full-4         2026-12-20 b024702 sign-off   +82.4    0        +4.2 0        0     6,396.5    full-4.rst
 ============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs

@@ -1,16 +1,16 @@
 name,figure,value
 cmt,bench_recovery_cycles,5
 cmt,bench_retired_per_kcycle,3995
-cmt,cell_area_um2,6398.59
+cmt,cell_area_um2,6396.48
 cmt,core_area_um2,26041
 cmt,die_area_um2,27482.7
-cmt,excepted_endpoints,17012
+cmt,excepted_endpoints,17010
 cmt,exceptions,16
-cmt,hold_slack_ns,0.006021
+cmt,hold_slack_ns,0.004194
 cmt,max_delays_ns,1.111
 cmt,period_ns,1.111
-cmt,power_mw,62.8809
-cmt,setup_slack_ns,0.066223
-cmt,synth_cells,36932
-cmt,timed_endpoints,29830
-cmt,wire_length_um,446243
+cmt,power_mw,63.1748
+cmt,setup_slack_ns,0.082432
+cmt,synth_cells,36873
+cmt,timed_endpoints,29829
+cmt,wire_length_um,468695

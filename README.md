@@ -18,71 +18,83 @@ to GDS, the sign-off configuration, the documents and the run records.
 
 ![Routed layout of cmt](doc/layout_routed.png)
 
-The picture shows the routed block of the second whole run (`full-2`), drawn
-by `make routed-picture` from the final DEF: the checkpoint SRAMs along the
+The picture shows the routed block of the whole run `full-4`, drawn by
+`make routed-picture` from the final DEF: the checkpoint SRAMs along the
 north edge as two facing pairs with their channel logic between them, the
-payload SRAMs on the west side, the status array in the centre, the M9
-supply straps upright and the M8 straps over the SRAMs. M1 is left out. The
-placed block, with cells and macros only, is in
-[doc/layout.png](doc/layout.png).
+payload SRAMs on the west side under their M5 and M6 supply mesh, the status
+array in the centre, and the upright M9 supply straps, four narrow ones over
+each SRAM's centre. M1 is left out. The placed block, with cells and macros
+only, is in [doc/layout.png](doc/layout.png).
 
 ## Targets and measured results
 
-The design is **signed off** at commit `dd8a094`: the whole sign-off run
-`full-2` gave SIGNOFF PASS in both modes at every corner, and the project's
+The design is **signed off** at commit `b024702`: the whole sign-off run
+`full-4` gave SIGNOFF PASS in both modes at every corner, and the project's
 own checks passed on its layout. The table gives each target against that
 measurement, with the run behind it. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and `full-2` is recorded in
-[runs/full-2.rst](runs/full-2.rst).
+[runs/runs.rst](runs/runs.rst), and `full-4` is recorded in
+[runs/full-4.rst](runs/full-4.rst). Release 1.0 has not been made yet: its
+release run (`signoff run --release`) did not fit in this round of work.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +66.2 ps at SS (TT +183.1, FF +227.7) | full-2 | met |
-| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +6.0 ps at FF, +21.9 ps at SS | full-2 | met |
-| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +291.9 ps at SS | full-2 | met |
-| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | skew 25.7 ps, port registers 12.2 ps from the mean, clock-pin slew 54.6 ps | full-2 | met |
-| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | full-2 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | full-2 | met |
-| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-2 (bench) | met |
-| Recovery loop without contention | at most 6 cycles | 5 | full-2 (bench) | met |
-| Instances, without taps, fill and decap | about 48,000 | 48,161 with the 8 SRAMs (48,153 placed cells by sign-off's count) | full-2 | met |
-| SLVT share of instances | at most 25% | 0.71% | full-2 (checks) | met |
-| Starting utilization | 50% | 49.3% at floorplan, 53.1% final | full-2 (checks) | met |
-| Outline | 3:2, long side north | core 197.6 x 131.8 um | full-2 | met |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | routing check passed, no router marker | full-2 | met |
-| Static IR drop per rail, from the parent's feed points | at most 2% | 1.91% VDD, 1.63% VSS | full-2 | met |
-| DRC | no rule beyond a stock block's | no judged marker | full-2 | met |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | full-2 | met |
-| Layer RC, estimate against extraction | within 5% per layer | 1.78% at most (M2) | full-2 (checks) | met |
-| Setup margin per stage | no endpoint that meets its margin at global routing fails after extraction | 0 escapes at a 10 ps margin (worst loss 26.5 ps) | full-2 (checks) | met |
-| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 36.7 ps, insertion 246 ps; hclk 15.3 ps | full-2 (checks) | met |
-| Scan chains | 16 chains shift | 16 of 16 | full-2 (checks) | met |
-| Control outputs after reset, four states | none unknown | 0 | full-2 (checks) | met |
-| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | full-2 | met |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 (27 of 30 in full-2, before the tests of `fec0497`) | CI at `fec0497` | met |
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +82.4 ps at SS (TT +167.2, FF +209.9) | full-4 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +4.2 ps at FF, +16.4 ps at SS | full-4 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +326.6 ps at SS | full-4 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 21.4 ps from the mean arrival, clock-pin slew 46.0 ps, 0 of 1,818 port registers over | full-4 | met |
+| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | full-4 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | full-4 | met |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-4 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | full-4 (bench) | met |
+| Instances, without taps, fill and decap | about 48,000 | 47,620 with the 8 SRAMs | full-4 | met |
+| SLVT share of instances | at most 25% | 1.84% | full-4 (checks) | met |
+| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | full-4 (goals) | met |
+| Utilization at the floorplan | 49 to 51% | 49.58% at floorplan, 53.14% final | full-4 (checks) | met |
+| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | full-4 | met |
+| Static IR drop per rail, from the parent's feed points | at most 2% | 1.05% VDD, 0.83% VSS | full-4 | met |
+| The block's share of the supply drop | at most 1.0% per rail | 1.05% VDD (a clock root buffer), 0.83% VSS; SRAMs at most 0.62% | full-4 | missed by 0.05% on VDD |
+| DRC | no rule beyond a stock block's | no judged marker | full-4 | met |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | full-4 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 2.69% at most (M6) | full-4 (checks) | met |
+| Setup margin per stage, synthesis to global routing | no endpoint that meets its margin at global routing fails after extraction | 0 escapes; margins 407, 224, 145, 27 ps against worst losses of 427.5, 283.9, 169.1, 24.3 ps | full-4 (checks) | met |
+| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 50.1 ps, insertion 253 ps | full-4 (checks) | met |
+| Scan chains | 16 chains shift | 16 of 16 | full-4 (checks) | met |
+| Control outputs after reset, four states | none unknown | 0 | full-4 (checks) | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | full-4 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | full-4 | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 8.2 minutes at `57f3f64`, beside two whole runs | CI check | met |
 
-`full-2` is `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit `dd8a094`: synthesis to GDS, the whole `signoff run` in modes `func`
-and `shift` at SS, TT and FF, and the project's own checks (`make checks`).
-Its verdict is **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable), and each of the project's own
-checks passed. Timing figures rest on the SRAMs' typical-only views
-with a 10% derate, and power and IR drop on their abstract models, so both
-are estimates.
+`full-4` is `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit `b024702`: synthesis to GDS, the whole `signoff run` in modes `func`
+and `shift` at SS, TT and FF, the project's own checks (`make checks`) and
+the path report. Its verdict is **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and each of the project's own checks passed. Timing figures rest on the SRAMs'
+typical-only views with a 10% derate, and power and IR drop on their
+abstract models, so both are estimates.
 
 [signoff/pending](signoff/pending) lists no open item. The commits after
-`dd8a094` add the ECO stage's hand option `ECO_REROUTE` (unused unless
-set), the routed picture, the run records and documents, and tests of the
-bench; none changes the RTL, the constraints or the layout that the flow
-builds. CI runs the bench checks on each of them.
+`b024702` change only documents, run records and the datasheet's tables.
+CI runs the bench checks on each of them.
 
 ## Known weaknesses
 
-- The block drops 1.91% of the 2% allowed on VDD from the parent's feed
-  points, against the half share that the plan gave it, which leaves the
-  chip grid 0.09% on VDD ([doc/integration.rst](doc/integration.rst),
-  section 5). The drop peaks at the payload SRAMs, whose M4 supply pins each
-  reach M9 through via stacks with a single V5 cut.
+- The block drops 1.05% on VDD from the parent's feed points, 0.05% over
+  the half share of the 2% limit that the plan gives it (0.83% on VSS). The
+  SRAMs now drop at most 0.62%; the worst cell is a root buffer of a gated
+  clock's tree, and the next limit is the rails under the tree's root
+  buffers and the north input flops ([doc/specification.rst](doc/specification.rst),
+  section 7.3). A grid with M9 pairs every 10 um cut the cells' drop from
+  7.6 to 4.9 mV in the project's own drop analysis, but has not been built
+  or judged by sign-off.
+- The stage margins follow the specification's rule, the worst loss of the
+  previous complete run, but the rule does not settle: `full-4` lost up to
+  427.5, 283.9, 169.1 and 24.3 ps from synthesis, placement, the clock tree and
+  global routing, against margins of 407, 224, 145 and 27 ps, with no
+  escape. The largest losses fall on endpoints that keep hundreds of
+  picoseconds, such as a synchronizer's first stage that synthesis does not
+  time.
+- The layout checks for clock skew and layer RC, and the extracted stage of
+  the margin check, extract with no via resistance, while the path report
+  and sign-off give vias the platform's resistance.
 - The ECO stage's marker repair has been run only on two nets named by
   hand (`ECO_REROUTE`), since the last layouts left the router's checker
   with no marker.
@@ -95,8 +107,9 @@ builds. CI runs the bench checks on each of them.
   recovery but never its payload. By analysis the worst case is a recovery
   of 6 cycles at a head that has just moved, at the interface's bound, and a
   probe of 54 settled head faults with the mutant on restored each in
-  exactly 5 cycles. The two other survivors of `full-2` are caught by the
-  fill and fault runs since `fec0497`.
+  exactly 5 cycles.
+- Release 1.0 has not been made: the hand-off views, the datasheet and the
+  integration notes are in place, but the release run has not been run.
 
 ## Status
 
@@ -111,9 +124,11 @@ staging, and no interrupt at a serializing head); see
 signed-off run `full-2` built: ROB_ENTRIES = 512, 36,932 standard cells and
 8 SRAMs after synthesis, of which 6,428 are registers, and 4,938.1 um2 of
 standard-cell area (12,108.5 um2 with the SRAMs), from the synthesis of
-`full-2`. After routing the block has 48,161 instances with the SRAMs and
-6,398.6 um2 of standard cells. From here on, every RTL change names its reason (a report,
-a review finding or a failing test) in its commit message.
+`full-2`. The RTL has not changed since. With the stage margins, synthesis
+of the same RTL gives 36,881 cells and 5,003 um2 of standard cells (12,173.2
+um2 with the SRAMs), and after routing `full-4` has 47,620 instances with
+the SRAMs. Every RTL change names its reason (a report, a review finding or
+a failing test) in its commit message.
 
 Flat timing across a hierarchy does not apply: the block is one flat level,
 so its own timing is the whole of it.
@@ -155,6 +170,10 @@ Other targets:
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
 | `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
 | `make layer-rc` | derives the layer RC table `flow/layer_rc.tcl` from the routed block |
+| `make path-report` | the five worst setup paths at SS in `func`, the worst hold path at FF in each mode and the hold-buffer census, into `build/cmt/reports/paths.txt` (run by `make signoff`) |
+| `make ir-map` | the worst drop of the payload SRAMs, the checkpoint SRAMs, the standard cells and the densest rows, from the last sign-off drop analysis |
+| `make ir-feed40` | the drop analysis with the parent's feed points at 40 um per net |
+| `make datasheet-tables DATASHEET_RUN=NAME` | the datasheet's layer RC and stage margin tables from the two correlation checks' logs |
 | `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
 | `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
