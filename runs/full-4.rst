@@ -13,7 +13,7 @@ Fourth whole sign-off run, both modes
 of commit ``b024702``: technology set-up, synthesis, floorplan, grid, scan,
 placement, clock tree, routing, finishing, the ECO stage, the GDS merge, the
 whole ``signoff run`` with 12 jobs in modes ``func`` and ``shift`` at SS, TT
-and FF, the project's own checks and the path report. The flow took about six minutes and the sign-off run 91 minutes, most of it in the port census of the clock and constraint checks, beside the end of ``full-3``. It wrote
+and FF, the project's own checks and the path report, 114 minutes in all. The flow took about six minutes and the sign-off run 91 minutes, most of it in the port census of the clock and constraint checks, beside the end of ``full-3``. It wrote
 ``runs/signoff.csv``.
 
 Since ``full-2`` the grid has an M5 and M6 mesh over each payload SRAM,
@@ -233,7 +233,15 @@ audit took 110 minutes beside the other runs.
 An earlier whole run on commit ``f0c67b6`` was stopped after 15 minutes,
 when its check run ``grid-5`` showed 4.70% on VDD (``runs/grid-3.rst``).
 
-8 Not checked
+8 Hand-off views
+================
+
+``make views`` in the same clone after the run wrote the ten hand-off views
+into ``build/cmt/views`` in 76 seconds (GDS, LEF, the Liberty models at SS,
+TT and FF, both netlists, the SPEF and the SDC of each mode) and read each
+one back.
+
+9 Not checked
 =============
 
 The DRC deck covered 59 of the die's 294 windows, as sign-off draws them.
