@@ -17,11 +17,12 @@ set core_right [expr {[$pdn_core xMax] / double($pdn_dbu)}]
 #  Strap sizes
 # ------------------------------------------------------------------------------
 
-# 20 um per net holds the static drop estimated at placement under 2%, where
-# 40 um, the pitch first planned, gave 2.8% on the rails between straps.
+# 10 um per net holds the block's drop within its 1% share. At 20 um the
+# rails under the clock tree's root buffers dropped 1.05% on VDD, and at
+# 40 um, the pitch first planned, 2.8% between straps.
 # The grid generator drops a strap less than 4.4 um from its neighbour.
 set strap_width   1.6
-set strap_pitch   20.0
+set strap_pitch   10.0
 set pair_distance 4.4
 set strap_clear   6.0
 

@@ -64,6 +64,13 @@ sources.VDD = [
   ["M9", 49.258, 90.000],
   ["M9", 49.258, 110.000],
   ["M9", 49.258, 130.000],
+  ["M9", 59.170, 10.000],
+  ["M9", 59.170, 30.000],
+  ["M9", 59.170, 50.000],
+  ["M9", 59.170, 70.000],
+  ["M9", 59.170, 90.000],
+  ["M9", 59.170, 110.000],
+  ["M9", 59.170, 130.000],
   ["M9", 71.083, 10.000],
   ["M9", 71.083, 30.000],
   ["M9", 71.083, 50.000],
@@ -78,6 +85,13 @@ sources.VDD = [
   ["M9", 75.083, 90.000],
   ["M9", 75.083, 110.000],
   ["M9", 75.083, 130.000],
+  ["M9", 80.596, 10.000],
+  ["M9", 80.596, 30.000],
+  ["M9", 80.596, 50.000],
+  ["M9", 80.596, 70.000],
+  ["M9", 80.596, 90.000],
+  ["M9", 80.596, 110.000],
+  ["M9", 80.596, 130.000],
   ["M9", 94.908, 10.000],
   ["M9", 94.908, 30.000],
   ["M9", 94.908, 50.000],
@@ -92,6 +106,13 @@ sources.VDD = [
   ["M9", 107.038, 90.000],
   ["M9", 107.038, 110.000],
   ["M9", 107.038, 130.000],
+  ["M9", 116.951, 10.000],
+  ["M9", 116.951, 30.000],
+  ["M9", 116.951, 50.000],
+  ["M9", 116.951, 70.000],
+  ["M9", 116.951, 90.000],
+  ["M9", 116.951, 110.000],
+  ["M9", 116.951, 130.000],
   ["M9", 128.863, 10.000],
   ["M9", 128.863, 30.000],
   ["M9", 128.863, 50.000],
@@ -106,6 +127,13 @@ sources.VDD = [
   ["M9", 132.863, 90.000],
   ["M9", 132.863, 110.000],
   ["M9", 132.863, 130.000],
+  ["M9", 138.376, 10.000],
+  ["M9", 138.376, 30.000],
+  ["M9", 138.376, 50.000],
+  ["M9", 138.376, 70.000],
+  ["M9", 138.376, 90.000],
+  ["M9", 138.376, 110.000],
+  ["M9", 138.376, 130.000],
   ["M9", 152.688, 10.000],
   ["M9", 152.688, 30.000],
   ["M9", 152.688, 50.000],
@@ -120,6 +148,13 @@ sources.VDD = [
   ["M9", 160.336, 90.000],
   ["M9", 160.336, 110.000],
   ["M9", 160.336, 130.000],
+  ["M9", 170.249, 10.000],
+  ["M9", 170.249, 30.000],
+  ["M9", 170.249, 50.000],
+  ["M9", 170.249, 70.000],
+  ["M9", 170.249, 90.000],
+  ["M9", 170.249, 110.000],
+  ["M9", 170.249, 130.000],
   ["M9", 182.161, 10.000],
   ["M9", 182.161, 30.000],
   ["M9", 182.161, 50.000],
@@ -134,13 +169,13 @@ sources.VDD = [
   ["M9", 186.161, 90.000],
   ["M9", 186.161, 110.000],
   ["M9", 186.161, 130.000],
-  ["M9", 195.781, 10.000],
-  ["M9", 195.781, 30.000],
-  ["M9", 195.781, 50.000],
-  ["M9", 195.781, 70.000],
-  ["M9", 195.781, 90.000],
-  ["M9", 195.781, 110.000],
-  ["M9", 195.781, 130.000],
+  ["M9", 193.281, 10.000],
+  ["M9", 193.281, 30.000],
+  ["M9", 193.281, 50.000],
+  ["M9", 193.281, 70.000],
+  ["M9", 193.281, 90.000],
+  ["M9", 193.281, 110.000],
+  ["M9", 193.281, 130.000],
 ]
 sources.VSS = [
   ["M9", 3.340, 20.000],
@@ -197,6 +232,12 @@ sources.VSS = [
   ["M9", 53.658, 80.000],
   ["M9", 53.658, 100.000],
   ["M9", 53.658, 120.000],
+  ["M9", 63.571, 20.000],
+  ["M9", 63.571, 40.000],
+  ["M9", 63.571, 60.000],
+  ["M9", 63.571, 80.000],
+  ["M9", 63.571, 100.000],
+  ["M9", 63.571, 120.000],
   ["M9", 69.083, 20.000],
   ["M9", 69.083, 40.000],
   ["M9", 69.083, 60.000],
@@ -209,6 +250,12 @@ sources.VSS = [
   ["M9", 73.083, 80.000],
   ["M9", 73.083, 100.000],
   ["M9", 73.083, 120.000],
+  ["M9", 84.996, 20.000],
+  ["M9", 84.996, 40.000],
+  ["M9", 84.996, 60.000],
+  ["M9", 84.996, 80.000],
+  ["M9", 84.996, 100.000],
+  ["M9", 84.996, 120.000],
   ["M9", 90.508, 20.000],
   ["M9", 90.508, 40.000],
   ["M9", 90.508, 60.000],
@@ -227,6 +274,12 @@ sources.VSS = [
   ["M9", 111.438, 80.000],
   ["M9", 111.438, 100.000],
   ["M9", 111.438, 120.000],
+  ["M9", 121.351, 20.000],
+  ["M9", 121.351, 40.000],
+  ["M9", 121.351, 60.000],
+  ["M9", 121.351, 80.000],
+  ["M9", 121.351, 100.000],
+  ["M9", 121.351, 120.000],
   ["M9", 126.863, 20.000],
   ["M9", 126.863, 40.000],
   ["M9", 126.863, 60.000],
@@ -239,6 +292,12 @@ sources.VSS = [
   ["M9", 130.863, 80.000],
   ["M9", 130.863, 100.000],
   ["M9", 130.863, 120.000],
+  ["M9", 142.776, 20.000],
+  ["M9", 142.776, 40.000],
+  ["M9", 142.776, 60.000],
+  ["M9", 142.776, 80.000],
+  ["M9", 142.776, 100.000],
+  ["M9", 142.776, 120.000],
   ["M9", 148.288, 20.000],
   ["M9", 148.288, 40.000],
   ["M9", 148.288, 60.000],
@@ -257,6 +316,12 @@ sources.VSS = [
   ["M9", 164.736, 80.000],
   ["M9", 164.736, 100.000],
   ["M9", 164.736, 120.000],
+  ["M9", 174.649, 20.000],
+  ["M9", 174.649, 40.000],
+  ["M9", 174.649, 60.000],
+  ["M9", 174.649, 80.000],
+  ["M9", 174.649, 100.000],
+  ["M9", 174.649, 120.000],
   ["M9", 180.161, 20.000],
   ["M9", 180.161, 40.000],
   ["M9", 180.161, 60.000],
@@ -269,4 +334,10 @@ sources.VSS = [
   ["M9", 184.161, 80.000],
   ["M9", 184.161, 100.000],
   ["M9", 184.161, 120.000],
+  ["M9", 197.681, 20.000],
+  ["M9", 197.681, 40.000],
+  ["M9", 197.681, 60.000],
+  ["M9", 197.681, 80.000],
+  ["M9", 197.681, 100.000],
+  ["M9", 197.681, 120.000],
 ]
