@@ -143,7 +143,8 @@ M2        signal routing and the followpin supply rails
 M3        signal routing
 M4 to M7  signal and clock routing, and the block's signal pins (M4 and M6
           on the west and east edges, M5 and M7 on the north and south)
-M8        supply straps over the SRAMs
+M5, M6    also the supply mesh over each payload SRAM
+M8        supply via stacks only, with no straps
 M9        supply straps, which are the block's ``VDD`` and ``VSS`` pins
 ========= ===================================================================
 

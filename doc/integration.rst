@@ -56,7 +56,7 @@ table below.
 Layer       Obstruction
 =========== ===================================================================
 M1 to M7    the whole outline, so the parent routes no signal across the block
-M8          the block's shapes only, which are the supply straps over the SRAMs
+M8          the block's shapes only, which are the landings of its supply stacks
 M9          none, since M9 carries only the supply pins
 implants    the whole outline
 =========== ===================================================================
@@ -185,6 +185,11 @@ carry the block's clock insertion delay, so the parent balances its port
 registers against it. The block meets hold at its inputs with a minimum
 external delay of 0. In scan shift both clocks run at 100 MHz.
 
+Timed flat at the parent, hold inside a block can read 4 to 6 ps worse
+than in the block alone. The block's hold repair therefore aims 9 ps past
+zero at its last stage, 6 ps more than the block itself needs, and the
+release run gives +10.7 ps at FF in both modes (``runs/release-1.0.rst``).
+
 4 Resets
 ========
 
@@ -233,21 +238,24 @@ feed points. The block's drop is given in the table below for the feed
 points at 20 um per net and, for a sparser parent, at 40 um per net
 (``make ir-feed40``).
 
-============================= ============ ============
-Feed points                   VDD          VSS
-============================= ============ ============
-20 um per net (``full-4``)    1.05%        0.83%
-40 um per net (``feed-40``)   1.25%        0.89%
-============================= ============ ============
+================================== ============ ============
+Feed points                        VDD          VSS
+================================== ============ ============
+20 um per net (``release-1.0``)    0.94%        0.89%
+40 um per net (``release-feed40``) 1.19%        0.89%
+================================== ============ ============
 
-At 40 um the SRAMs drop up to 0.88% (checkpoint) and 0.78% (payload),
-against 0.48% and 0.62% at 20 um. The worst cell is the same clock root
-buffer at both pitches, since its drop lies in the rails around it.
+At 40 um the SRAMs drop up to 0.58% (checkpoint) and 0.78% (payload),
+against 0.35% and 0.62% at 20 um. At 40 um the worst cell is an input
+buffer behind the north ports, where the hold buffers of the inputs crowd
+the rows. At 20 um that row is within 0.01 mV of the worst cell on VDD, an
+SRAM clock buffer in the payload channel, and sets the figure on VSS.
 
-At 20 um per net the block takes 1.05% on VDD, 0.05% over its share, so
-the chip grid is left 0.95% on VDD and 1.17% on VSS from its bumps to the
-feed points. All these figures rest on the SRAMs' abstract models and are
-estimates.
+At 20 um per net the block stays within its share on both nets, so the
+chip grid is left 1.06% on VDD and 1.11% on VSS from its bumps to the
+feed points. A parent with straps at 40 um per net takes the block to
+1.19% on VDD, over its share, and leaves the chip grid 0.81%. All these
+figures rest on the SRAMs' abstract models and are estimates.
 
 6 Scan
 ======

@@ -417,8 +417,8 @@ nearest the payload SRAMs and the retire scan. The 512 snapshot and 512 restore 
 lie above that pair, and the snapshot and restore control pins between the
 pairs. The north edge carries about 6.5 pins per micrometre. Signals route
 on M1 to M7, and M7 is the top signal layer. The macros block M1 to M4, so
-north pins reach their channels over the macros on M5 to M7. Power uses M8
-and M9 and the rails on M1 and M2.
+north pins reach their channels over the macros on M5 to M7. Power uses M9,
+the rails on M1 and M2 and a mesh on M5 and M6 over each payload SRAM.
 
 7 Power grid
 ============
@@ -486,7 +486,7 @@ The regular M9 pitch is 40 um for each net, with the straps of the two nets
 20 um apart. The rails then drop 3.2 mV, which leaves room for cell power
 25% above the estimate. Along a strap at that pitch the load is 42 uA/um on
 0.25 ohm/um, which drops at most 2 mV with feed points no more than 39 um
-apart. The M8 straps use the same 40 um pitch.
+apart.
 
 The SRAMs load the straps above them harder than cells do, about 92 uA/um
 along a checkpoint SRAM and 64 uA/um along a payload column. Each checkpoint
@@ -497,10 +497,11 @@ carries straps of both nets.
 -------------------------
 
 The grid as built differs from the bound above. A drop estimate at
-placement gave 2.8% on the rails at 40 um per net, so the M9 straps are 1.6
-um wide at 20 um per net. The first sign-off power of the workload (check
-run ``grid-1`` in ``runs/full-1.rst``) is 63 mW, of which 48 mW is in the
-SRAMs by their Liberty views, against the 33 mW assumed above.
+placement gave 2.8% on the rails at 40 um per net, so the M9 straps were
+first placed 1.6 um wide at 20 um per net. The first sign-off power of the
+workload (check run ``grid-1`` in ``runs/full-1.rst``) is 63 mW, of which
+48 mW is in the SRAMs by their Liberty views, against the 33 mW assumed
+above.
 
 The drop analysis draws each SRAM's current at its centre, from every M4
 supply pin. With M9 stacks on the pins only, each pin's current crossed up
@@ -510,30 +511,31 @@ run ``full-2`` measured 1.91% on VDD and 1.63% on VSS, at the payload
 SRAMs. The mesh over each payload SRAM, the narrow straps over every SRAM's
 centre, the removal of M8 and the channel straps of section 7.1 took the
 SRAMs to at most 0.62% (check runs ``grid-3`` and ``grid-4``,
-``runs/grid-3.rst``), so the standard cells at the channel edges now set
-the drop.
+``runs/grid-3.rst``), so the standard cells set the drop.
 
-The whole run ``full-4`` (``runs/full-4.rst``) measured 1.05% on VDD and
-0.83% on VSS at 63.2 mW, within the 2% limit but 0.05% over the block's
-share of 1.0% on VDD. Its drop map is given in the table below, in
-millivolts, by ``make ir-map``.
+The whole run ``full-4`` (``runs/full-4.rst``) then measured 1.05% on VDD
+and 0.83% on VSS, 0.05% over the block's share of 1.0% on VDD, at a root
+buffer of a gated clock's tree. The drop lay in the rails and stacks
+between the 20 um pairs, so the regular pitch is now 10 um per net (check
+runs ``grid-6`` and ``grid-6h``, ``runs/grid-6.rst``). The release run
+``release-1.0`` (``runs/release-1.0.rst``) measured the drop map given in
+the table below, in millivolts, by ``make ir-map``.
 
 ==================== ===== ===== ==============================================
 Region               VDD   VSS   Worst instance
 ==================== ===== ===== ==============================================
 payload SRAMs        4.33  2.62  bank 0 (VDD), bank 2 (VSS)
-checkpoint SRAMs     2.84  3.34  pair 0, thread 1
-standard cells       7.37  5.82  clock root buffer at (61.67, 76.41) (VDD)
-five densest rows    5.82  5.13  north input flops in the control channel
+checkpoint SRAMs     2.16  2.42  pair 1, thread 1
+standard cells       6.55  6.26  SRAM clock buffer at (34.45, 44.55) (VDD),
+                                 input buffer at (95.72, 132.84) (VSS)
+five densest rows    6.54  6.26  north input buffers
 ==================== ===== ===== ==============================================
 
-The worst cell is the root buffer of a gated clock's tree, which switches
-a large load every cycle through the thin rails around it. The next limit
-is therefore the rails and stacks under the clock tree's root buffers and
-the north input flops, not the SRAMs. On the cells of ``ir-base``, the
-project's own run of the same drop analysis with M9 pairs every 10 um took
-the cells' drop on VDD from 7.6 to 4.9 mV. That grid, or straps placed at
-the tree's roots, has not been built or judged by sign-off.
+The worst drops are 0.94% on VDD and 0.89% on VSS at 63.6 mW, within the
+block's share on both nets. The cells now set both figures, at the SRAM
+clock buffers in the payload channel and in the rows behind the north
+input ports, where the hold buffers of the inputs crowd (0.23 mW in the
+row at y = 133.11 um).
 
 Sign-off feeds the grid at the parent's feed points, every 20 um along each
 strap ("Commit unit: integration", section 5). All drop figures rest on the
