@@ -701,10 +701,12 @@ placement, 141 ps from the clock tree or 19 ps from global routing.
 
 With these margins the whole run ``full-4`` lost at most 427.5 ps from
 synthesis, 283.9 ps from placement, 169.1 ps from the clock tree and
-24.3 ps from global routing, with no escape (``runs/full-4.rst``). By the
-rule above these are the margins of the next complete run, so the rule
-does not settle while the worst losses fall on endpoints that keep
-hundreds of picoseconds.
+24.3 ps from global routing, with no escape (``runs/full-4.rst``), and the
+release run ``release-1.0`` lost 418.7, 229.5, 79.8 and 25.2 ps, with no
+escape (``runs/release-1.0.rst``). By the rule above the losses of
+``full-4`` are the margins of the next complete run, but the release kept
+those of ``ir-base``. The rule does not settle while the worst losses fall
+on endpoints that keep hundreds of picoseconds.
 
 11 Verification and sign-off
 ============================
