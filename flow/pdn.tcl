@@ -219,8 +219,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 {*}$::env(PDN_STACK_
 #  SRAM supply pins
 # ------------------------------------------------------------------------------
 
-# M8 runs along the rails and would cut a row off the M9 stacks, so it stays over the SRAMs
-set sram_strap_pitch 12.0
+# M8 runs along the rails and would cut a row off the M9 stacks, so the
+# SRAM grid has stacks from the M4 pins to M9 and no M8 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram7_64x256} -halo {1.0 0.5 1.0 0.5}
 # Four columns keep each M7 pad of these stacks under the 0.64 um width
