@@ -11,36 +11,44 @@ record named in the last column. Sign-off rows give the worst setup slack
 at SS and hold slack at FF of the whole run, the overflow of the flow's
 global route and the DRC markers of the sign-off deck. Synthesis slacks are the ideal figures of
 the synthesis report (ideal clocks, wires by fan-out, no repair); the
-record gives the estimate of the layout beside them. Synthesis times no
+record gives the estimate of the layout beside them. Rows at a layout
+stage give the flow's own figures after that stage. Synthesis times no
 hold, and has no overflow or DRC count. Synthesis areas are those of the
 synthesis report, which include the eight SRAMs (7,170.4 um2 by their
 Liberty views); layout areas are standard cells alone.
 
-============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
-Run            Date       Commit  Stage      WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Record
-============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
-synth-512-a    2026-12-19 514c7a5 synthesis  -29      -62      n/a  n/a      n/a   12,068.7   synth-trial.rst
-synth-384-a    2026-12-19 514c7a5 synthesis  -47      -1,434   n/a  n/a      n/a   11,390.2   synth-trial.rst
-synth-512-b    2026-12-19 514c7a5 synthesis  -66      -541     n/a  n/a      n/a   12,066.5   synth-trial.rst
-synth-384-b    2026-12-19 514c7a5 synthesis  -52      -255     n/a  n/a      n/a   11,418.5   synth-trial.rst
-synth-512-c    2026-12-19 514c7a5 synthesis  -58      -668     n/a  n/a      n/a   11,985.7   synth-trial.rst
-synth-512      2026-12-19 514c7a5 synthesis  -32      -174     n/a  n/a      n/a   11,923.0   synth-trial.rst
-synth-384      2026-12-19 514c7a5 synthesis  -49      -600     n/a  n/a      n/a   11,287.1   synth-trial.rst
-place-0        2026-12-19 working placement  +9.0     0        n/a  n/a      n/a   not kept   place-first.rst
-place-1        2026-12-20 a00b662 placement  +80.0    0        n/a  n/a      n/a   5,541.1    place-first.rst
-full-1         2026-12-20 a00b662 sign-off   +90      0        +6.6 0        1,406 not kept   full-1.rst
-grid-1         2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  0        25    6,317.2    full-1.rst
-grid-2         2026-12-20 46d2415 sign-off   n/a      n/a      n/a  0        43    n/a        full-2.rst
-audit-1        2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a  n/a      n/a   n/a        full-2.rst
-full-2         2026-12-20 dd8a094 sign-off   +66.2    0        +6.0 0        0     6,398.6    full-2.rst
-ir-base        2026-12-20 ef12baa sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
-grid-3         2026-12-20 9f870d4 sign-off   n/a      n/a      n/a  0        0     n/a        grid-3.rst
-grid-4         2026-12-20 working sign-off   n/a      n/a      n/a  0        0     n/a        grid-3.rst
-grid-5         2026-12-20 f0c67b6 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
-feed-40        2026-12-20 b024702 sign-off   n/a      n/a      n/a  0        n/a   n/a        grid-3.rst
-full-3         2026-12-20 9d2e6af sign-off   +124.9   0        +4.1 0        0     n/a        full-4.rst
-full-4         2026-12-20 b024702 sign-off   +82.4    0        +4.2 0        0     6,396.5    full-4.rst
-============== ========== ======= ========== ======== ======== ==== ======== ===== ========== ==================
+================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
+Run              Date       Commit  Stage      WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Record
+================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
+synth-512-a      2026-12-19 514c7a5 synthesis  -29      -62      n/a   n/a      n/a   12,068.7   synth-trial.rst
+synth-384-a      2026-12-19 514c7a5 synthesis  -47      -1,434   n/a   n/a      n/a   11,390.2   synth-trial.rst
+synth-512-b      2026-12-19 514c7a5 synthesis  -66      -541     n/a   n/a      n/a   12,066.5   synth-trial.rst
+synth-384-b      2026-12-19 514c7a5 synthesis  -52      -255     n/a   n/a      n/a   11,418.5   synth-trial.rst
+synth-512-c      2026-12-19 514c7a5 synthesis  -58      -668     n/a   n/a      n/a   11,985.7   synth-trial.rst
+synth-512        2026-12-19 514c7a5 synthesis  -32      -174     n/a   n/a      n/a   11,923.0   synth-trial.rst
+synth-384        2026-12-19 514c7a5 synthesis  -49      -600     n/a   n/a      n/a   11,287.1   synth-trial.rst
+place-0          2026-12-19 working placement  +9.0     0        n/a   n/a      n/a   not kept   place-first.rst
+place-1          2026-12-20 a00b662 placement  +80.0    0        n/a   n/a      n/a   5,541.1    place-first.rst
+full-1           2026-12-20 a00b662 sign-off   +90      0        +6.6  0        1,406 not kept   full-1.rst
+grid-1           2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a   0        25    6,317.2    full-1.rst
+grid-2           2026-12-20 46d2415 sign-off   n/a      n/a      n/a   0        43    n/a        full-2.rst
+audit-1          2026-12-20 f4f8dcc sign-off   n/a      n/a      n/a   n/a      n/a   n/a        full-2.rst
+full-2           2026-12-20 dd8a094 sign-off   +66.2    0        +6.0  0        0     6,398.6    full-2.rst
+ir-base          2026-12-20 ef12baa sign-off   n/a      n/a      n/a   0        n/a   n/a        grid-3.rst
+grid-3           2026-12-20 9f870d4 sign-off   n/a      n/a      n/a   0        0     n/a        grid-3.rst
+grid-4           2026-12-20 working sign-off   n/a      n/a      n/a   0        0     n/a        grid-3.rst
+grid-5           2026-12-20 f0c67b6 sign-off   n/a      n/a      n/a   0        n/a   n/a        grid-3.rst
+feed-40          2026-12-20 b024702 sign-off   n/a      n/a      n/a   0        n/a   n/a        grid-3.rst
+full-3           2026-12-20 9d2e6af sign-off   +124.9   0        +4.1  0        0     n/a        full-4.rst
+full-4           2026-12-20 b024702 sign-off   +82.4    0        +4.2  0        0     6,396.5    full-4.rst
+grid-6           2026-12-20 working sign-off   n/a      n/a      n/a   0        0     n/a        grid-6.rst
+grid-7           2026-12-20 working sign-off   n/a      n/a      n/a   0        n/a   n/a        grid-6.rst
+grid-6h          2026-12-20 working sign-off   +114.9   0        +10.7 0        0     6,489.6    grid-6.rst
+release-1.0      2026-12-20 71aeca6 sign-off   +114.9   0        +10.7 0        0     6,489.6    release-1.0.rst
+release-feed40   2026-12-20 71aeca6 sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.0.rst
+release-1.0-bars 2026-12-20 bb65b0e sign-off   +114.9   0        +10.7 0        0     6,489.6    release-1.0.rst
+margins-1        2026-12-20 working ECO        +59.6    0        +11.9 0        n/a   6,551.1    release-1.0.rst
+================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
 ``b`` cut it, run ``c`` adds high effort, and the runs without a letter hold

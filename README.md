@@ -18,80 +18,89 @@ to GDS, the sign-off configuration, the documents and the run records.
 
 ![Routed layout of cmt](doc/layout_routed.png)
 
-The picture shows the routed block of the whole run `full-4`, drawn by
-`make routed-picture` from the final DEF: the checkpoint SRAMs along the
-north edge as two facing pairs with their channel logic between them, the
-payload SRAMs on the west side under their M5 and M6 supply mesh, the status
-array in the centre, and the upright M9 supply straps, four narrow ones over
-each SRAM's centre. M1 is left out. The placed block, with cells and macros
-only, is in [doc/layout.png](doc/layout.png).
+The picture shows the routed block of release 1.0 (run `release-1.0`),
+drawn by `make routed-picture` from the final DEF: the checkpoint SRAMs
+along the north edge as two facing pairs with their channel logic between
+them, the payload SRAMs on the west side under their M5 and M6 supply mesh,
+the status array in the centre, and the upright M9 supply straps, pairs
+every 10 um over the logic and four narrow ones over each SRAM's centre. M1
+is left out. The placed block, with cells and macros only, is in
+[doc/layout.png](doc/layout.png).
+
+## Release 1.0
+
+Release 1.0 is commit `bb65b0e`. It is **signed off**: the whole run
+`release-1.0` (`make -k signoff SIGNOFF_ARGS=--record` from a clean clone
+of `71aeca6`, whose design, flow and constraints `bb65b0e` keeps) gave
+SIGNOFF PASS in both modes at every corner, every one of the project's own
+checks passed on its layout, and the release run `release-1.0-bars`
+(`signoff run signoff/cmt.toml --release` in the same clone at `bb65b0e`)
+gave SIGNOFF PASS with every release bar, 29 checks passed and the
+record check holding all 15 figures to the committed `runs/signoff.csv`. Both are recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst), and every run is listed in
+[runs/runs.rst](runs/runs.rst). The hand-off views are built by `make
+views` and described in the integration notes and the datasheet
+([doc/integration.rst](doc/integration.rst),
+[doc/datasheet.rst](doc/datasheet.rst)).
 
 ## Targets and measured results
 
-The design is **signed off** at commit `b024702`: the whole sign-off run
-`full-4` gave SIGNOFF PASS in both modes at every corner, and the project's
-own checks passed on its layout. The table gives each target against that
-measurement, with the run behind it. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and `full-4` is recorded in
-[runs/full-4.rst](runs/full-4.rst). Release 1.0 has not been made yet: its
-release run (`signoff run --release`) did not fit in this round of work.
+The table gives each target against the measurement of `release-1.0`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +82.4 ps at SS (TT +167.2, FF +209.9) | full-4 | met |
-| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +4.2 ps at FF, +16.4 ps at SS | full-4 | met |
-| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +326.6 ps at SS | full-4 | met |
-| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 21.4 ps from the mean arrival, clock-pin slew 46.0 ps, 0 of 1,818 port registers over | full-4 | met |
-| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | full-4 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | full-4 | met |
-| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | full-4 (bench) | met |
-| Recovery loop without contention | at most 6 cycles | 5 | full-4 (bench) | met |
-| Instances, without taps, fill and decap | about 48,000 | 47,620 with the 8 SRAMs | full-4 | met |
-| SLVT share of instances | at most 25% | 1.84% | full-4 (checks) | met |
-| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | full-4 (goals) | met |
-| Utilization at the floorplan | 49 to 51% | 49.58% at floorplan, 53.14% final | full-4 (checks) | met |
-| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | full-4 | met |
-| Static IR drop per rail, from the parent's feed points | at most 2% | 1.05% VDD, 0.83% VSS | full-4 | met |
-| The block's share of the supply drop | at most 1.0% per rail | 1.05% VDD (a clock root buffer), 0.83% VSS; SRAMs at most 0.62% | full-4 | missed by 0.05% on VDD |
-| DRC | no rule beyond a stock block's | no judged marker | full-4 | met |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | full-4 | met |
-| Layer RC, estimate against extraction | within 5% per layer | 2.69% at most (M6) | full-4 (checks) | met |
-| Setup margin per stage, synthesis to global routing | no endpoint that meets its margin at global routing fails after extraction | 0 escapes; margins 407, 224, 145, 27 ps against worst losses of 427.5, 283.9, 169.1, 24.3 ps | full-4 (checks) | met |
-| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 50.1 ps, insertion 253 ps | full-4 (checks) | met |
-| Scan chains | 16 chains shift | 16 of 16 | full-4 (checks) | met |
-| Control outputs after reset, four states | none unknown | 0 | full-4 (checks) | met |
-| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | full-4 | met |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | full-4 | met |
-| CI time, `.ci/run` on a clean clone | under 20 minutes | 8.2 minutes at `57f3f64`, beside two whole runs | CI check | met |
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +114.9 ps at SS (TT +199.0, FF +230.9) | release-1.0 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +10.7 ps at FF, +29.2 ps at SS | release-1.0 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +320.1 ps at SS | release-1.0 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 12.8 ps from the mean arrival, clock-pin slew 50.0 ps, 0 of 1,817 port registers over | release-1.0 | met |
+| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | release-1.0 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | release-1.0 | met |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | release-1.0 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | release-1.0 (bench) | met |
+| Instances, without taps, fill and decap | about 48,000 | 49,103 with the 8 SRAMs | release-1.0 (checks) | met |
+| SLVT share of instances | at most 25% | 3.72% | release-1.0 (checks) | met |
+| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | release-1.0 (goals) | met |
+| Utilization at the floorplan | 49 to 51% | 49.58% at floorplan, 53.49% final | release-1.0 (checks) | met |
+| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | release-1.0 | met |
+| Static IR drop per rail, from the parent's feed points | at most 2% | 0.94% VDD, 0.89% VSS | release-1.0 | met |
+| The block's share of the supply drop | at most 1.0% per rail | 0.94% VDD, 0.89% VSS; SRAMs at most 0.62% | release-1.0 | met |
+| DRC | no rule beyond a stock block's | no judged marker | release-1.0 | met |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | release-1.0 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 2.50% at most | release-1.0 (checks) | met |
+| Setup margin per stage, synthesis to global routing | no endpoint that meets its margin at global routing fails after extraction | 0 escapes; margins 407, 224, 145, 27 ps against worst losses of 418.7, 229.5, 79.8, 25.2 ps | release-1.0 (checks) | met |
+| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 44.8 ps, insertion 245.2 ps | release-1.0 (checks) | met |
+| Scan chains | 16 chains shift | 16 of 16 | release-1.0 (checks) | met |
+| Control outputs after reset, four states | none unknown | 0 | release-1.0 (checks) | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | release-1.0 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | release-1.0 | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 17.4 minutes at `71aeca6`, at low priority beside a whole run | CI check | met |
 
-`full-4` is `make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit `b024702`: synthesis to GDS, the whole `signoff run` in modes `func`
-and `shift` at SS, TT and FF, the project's own checks (`make checks`) and
-the path report. Its verdict is **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and each of the project's own checks passed. Timing figures rest on the SRAMs'
-typical-only views with a 10% derate, and power and IR drop on their
-abstract models, so both are estimates.
-
+Timing figures rest on the SRAMs' typical-only views with a 10% derate, and
+power and IR drop on their abstract models, so both are estimates.
 [signoff/pending](signoff/pending) lists no open item. The commits after
-`b024702` change only documents, run records and the datasheet's tables.
-CI runs the bench checks on each of them.
+`bb65b0e` change only documents, run records, the datasheet's tables and
+the routed picture, except `7a1b137`, which corrects a comment in the grid
+script and drops a variable that nothing read. A layout built from it has
+the release's final DEF byte for byte. CI runs the bench checks on each
+commit.
 
 ## Known weaknesses
 
-- The block drops 1.05% on VDD from the parent's feed points, 0.05% over
-  the half share of the 2% limit that the plan gives it (0.83% on VSS). The
-  SRAMs now drop at most 0.62%; the worst cell is a root buffer of a gated
-  clock's tree, and the next limit is the rails under the tree's root
-  buffers and the north input flops ([doc/specification.rst](doc/specification.rst),
-  section 7.3). A grid with M9 pairs every 10 um cut the cells' drop from
-  7.6 to 4.9 mV in the project's own drop analysis, but has not been built
-  or judged by sign-off.
-- The stage margins follow the specification's rule, the worst loss of the
-  previous complete run, but the rule does not settle: `full-4` lost up to
-  427.5, 283.9, 169.1 and 24.3 ps from synthesis, placement, the clock tree and
-  global routing, against margins of 407, 224, 145 and 27 ps, with no
-  escape. The largest losses fall on endpoints that keep hundreds of
-  picoseconds, such as a synchronizer's first stage that synthesis does not
-  time.
+- The stage margins are the worst losses of `ir-base`, while the
+  specification's rule takes those of the previous complete run, which
+  would have given 428, 284, 170 and 25 ps from `full-4`. The rule also
+  does not settle. `release-1.0` lost 418.7 and 229.5 ps from synthesis
+  and placement, over margins of 407 and 224 ps, with no escape. The check
+  run `margins-1`, with the rule's margins, lost 453.3 and 302.2 ps there,
+  so these losses grow with the margins, and the flow's own setup estimate
+  at SS after the ECO stage fell from +123.3 to +59.6 ps. The largest
+  losses fall on endpoints that keep hundreds of picoseconds, such as a
+  synchronizer's first stage that synthesis does not time.
+- The drop is within the block's share with 0.06% left on VDD and 0.11% on
+  VSS. The worst cells are an SRAM clock buffer in the payload channel and
+  the input buffers behind the north ports, where the hold buffers of the
+  inputs crowd the rows. A parent with straps at 40 um per net takes the
+  block to 1.19% on VDD.
 - The layout checks for clock skew and layer RC, and the extracted stage of
   the margin check, extract with no via resistance, while the path report
   and sign-off give vias the platform's resistance.
@@ -108,8 +117,6 @@ CI runs the bench checks on each of them.
   of 6 cycles at a head that has just moved, at the interface's bound, and a
   probe of 54 settled head faults with the mutant on restored each in
   exactly 5 cycles.
-- Release 1.0 has not been made: the hand-off views, the datasheet and the
-  integration notes are in place, but the release run has not been run.
 
 ## Status
 
@@ -126,8 +133,8 @@ signed-off run `full-2` built: ROB_ENTRIES = 512, 36,932 standard cells and
 standard-cell area (12,108.5 um2 with the SRAMs), from the synthesis of
 `full-2`. The RTL has not changed since. With the stage margins, synthesis
 of the same RTL gives 36,881 cells and 5,003 um2 of standard cells (12,173.2
-um2 with the SRAMs), and after routing `full-4` has 47,620 instances with
-the SRAMs. Every RTL change names its reason (a report, a review finding or
+um2 with the SRAMs), and after routing `release-1.0` has 49,103 instances
+with the SRAMs. Every RTL change names its reason (a report, a review finding or
 a failing test) in its commit message.
 
 Flat timing across a hierarchy does not apply: the block is one flat level,
@@ -177,6 +184,11 @@ Other targets:
 | `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
 | `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
+
+A release takes two runs in one clean clone. `make -k signoff
+SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, which is committed, and
+`signoff run signoff/cmt.toml --release --out build/signoff-release` then
+holds the build to the release bars and to that file, with nothing open.
 
 Every stage saves its database in `build/cmt/STAGE` and is redone only when
 the content of its inputs changes. `build/` may be a link to a folder under
