@@ -253,3 +253,85 @@ The six cases are listed in the table below.
      - interrupt, with a line held through its trap and one-cycle pulses
        while masked or disabled, and IRQ_PENDING read back.
 
+
+2 Review of release 1.1
+=======================
+
+The change of release 1.1 ("Commit unit: specification", section 13) was
+reviewed before its RTL patch was committed. The review worked from the
+requirements, the specification, the interface and the change, and ran
+directed simulations of its own on the patched RTL and on the release 1.0
+RTL, where its checker found 144 interrupts that flushed an entry whose
+fault or restart completion was at the ports in or before the decision
+cycle, against none on the patched RTL in 1,536 cases.
+
+The four findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ECO-01
+     - The draft interface let an entry that learns at execution that it
+       serializes start its side effect as soon as its completion reached
+       the ports. An interrupt decided one to three cycles before that
+       completion still flushes the entry, since the unit drops every
+       completion of the thread from the decision on and execution sees
+       the decision only at the redirect. The entry then runs twice.
+     - high
+     - The contract of release 1.0 stands ("Commit unit: interface",
+       section 3.1). An entry with a side effect that a flush cannot undo
+       is dispatched serializing, or holds that side effect until its own
+       retire pulse. The hold of section 3.1.1 keeps an entry whose
+       completion is at the ports from being flushed by an interrupt, and
+       is not presented as closing more than that.
+     - interrupt, with the completion swept from before to after the
+       decision, each outcome checked against the contract.
+   * - ECO-02
+     - The release 1.0 bench cannot tell the patched RTL from release 1.0.
+       The model accepts an interrupt over a stopped head for ten cycles,
+       and no run puts a ``cp_restart`` completion to the head beside an
+       interrupt, so a mutant that drops the new hold would survive.
+     - medium
+     - The model fails an interrupt whose causing entry had a fault or
+       restart completion at the ports in or before the decision cycle,
+       and the interrupt run sweeps that window.
+     - interrupt, which fails on the release 1.0 RTL and passes on the
+       patched RTL and on both ECO netlists.
+   * - ECO-03
+     - Section 9.1 of the specification said that completions are
+       registered before use. The compare now runs from the ``cp_`` pins
+       to the decision flops, and in a rebuild through global routing it
+       became the block's worst path at +76.3 ps at SS.
+     - low
+     - Section 9.1 names the path as the exception. The ECO's repair
+       keeps 120 ps on the new logic at SS, and sign-off times it in both
+       modes at both corners.
+     - The whole run of release 1.1 (``runs/release-1.1.rst``).
+   * - ECO-04
+     - Interface section 2.6 lists the reasons for which a pulse that
+       falls before it is taken is lost, and a completion on its way to
+       the head was not among them.
+     - low
+     - Added to section 2.6.
+     - None needed beyond the text, since pulse sources are not supported.
+
+The cases below showed no fault. A completion to an entry that becomes the
+head in the completion's cycle or the next is held, since the index is
+compared with the head of the current cycle and retirement stops while an
+interrupt is pending. Dropped completions delayed no interrupt: one in the
+last cycle of a drain window is held in the next cycle, when the thread
+holds no entry. ``cp_fault`` with ``cp_restart`` and two ports on one entry
+hold the interrupt off as one. The idle entry of a waiting thread is never
+completed and is still flushed. A core reset 0 to 2 cycles after the
+completion left no capture valid and no restore. Restart completions to
+both heads in one cycle gave serialize recoveries of both threads in turn.
+The fault loop took 5 cycles and an interrupt without such a completion 4,
+as in release 1.0. A mask or enable written over AHB in the window was
+checked by reading the RTL only: the hold reads only the completions and
+the heads.

@@ -255,8 +255,9 @@ Taking an interrupt clears the thread's interrupt enable (section 5.3), so
 a line that is still high is not taken again until software sets the
 enable. The handler clears the source before it sets the enable, and a
 line still high at that point is taken again. A pulse that falls before it
-is taken, while its line is masked, the enable is 0, the head holds it off
-or a recovery is in progress, is lost, so a pulse source is not supported.
+is taken, while its line is masked, the enable is 0, the head or a
+completion on its way to the head holds it off (section 3.1.1) or a
+recovery is in progress, is lost, so a pulse source is not supported.
 
 3 Recovery
 ==========
@@ -286,6 +287,8 @@ An interrupt of thread ``t`` is taken when all of the following hold:
 - the thread holds at least one entry, and its head entry is neither
   faulting nor serializing, whether it was dispatched as serializing or
   marked so by a completion, and whether or not it is done,
+- no completion that marks the head entry faulting or serializing is on
+  its way to the head's status (section 3.1.1),
 - no recovery of the thread is in progress.
 
 The lowest-numbered pending unmasked line is taken. The head entry need not
@@ -298,15 +301,84 @@ flushed by a fault. A serializing entry may read a device or change system
 state, and flushing it after it has run would run it twice. Rename and
 issue start a serializing entry's side effects only once it is its
 thread's head, so an interrupt flushes only entries that may run again.
-The hold-off reads the head's status bits, so an entry with side effects
-must be dispatched with ``rn_disp_serialize`` set. A completion's
-``cp_restart`` reaches the head's status two cycles after it is at the
-ports, and an interrupt decided in between flushes that entry. A
+An entry with a side effect that a flush cannot undo must be dispatched
+with ``rn_disp_serialize`` set, or else hold that side effect back until
+its own retire pulse. An entry that learns only at execution that it
+serializes reports it by ``cp_restart`` on its completion. From the cycle
+in which that completion is at the ports, no interrupt is taken over it
+(section 3.1.1), so it retires by its serialize recovery. An interrupt
+decided before that cycle still flushes it, because the unit drops every
+completion of the thread from the decision on, and execution sees the
+decision only at the redirect. The entry then runs again from its start,
+which is safe only because its side effect waits for its retire pulse. A
 thread that waits for an interrupt parks on an idle entry dispatched as an
 ordinary entry, with ``rn_disp_serialize`` clear, and never completed. The
 interrupt flushes it and saves its PC as the return PC. Its flags, which
 rename sets, stand in the trap record, so the handler can tell an idle
 entry and return past it.
+
+3.1.1 Completions on their way to the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion is captured at the end of the cycle in which it is at the
+ports and writes the status bits at the end of the next cycle, so its
+marks are seen at the head from the second cycle after it. Over the two
+cycles before that, the completion itself holds the interrupt off.
+
+In cycle ``n``, a completion holds off the interrupt of thread ``t`` when
+all of the following hold:
+
+- it is at the south ports in cycle ``n``, or it was at them in cycle
+  ``n - 1``,
+- its thread bit is ``t`` and its index equals the head of thread ``t`` in
+  cycle ``n``,
+- it carries ``cp_fault``, ``cp_restart`` or both.
+
+The index is compared with the head of cycle ``n``, not with the head of
+the completion's own cycle. An entry completed in cycle ``m`` is therefore
+covered in every cycle in which it is the head: in cycle ``m`` and
+``m + 1`` by the completion and from cycle ``m + 2`` by its status bits.
+This holds for an entry that becomes the head in the completion's cycle
+and for one that becomes the head in the cycle after it, when the entries
+before it retire in the completion's cycle. While an interrupt is pending
+and unmasked with the enable set, the thread retires nothing, so its head
+stays in place until a decision is taken.
+
+The cases below follow from the rule.
+
+- Two ports that name the same entry in one cycle hold the interrupt off
+  if either carries ``cp_fault`` or ``cp_restart``. A completion with both
+  set holds it off once, and the fault then takes effect.
+- A completion that the unit drops holds the interrupt off in the same
+  way, since the drop of a completion at the ports is only known a cycle
+  later. This delays no interrupt. A completion is dropped while the
+  thread's recovery is in progress, when no decision is taken, or when
+  its index is not allocated, which can equal the head only while the
+  thread holds no entry and takes no interrupt. A completion at the ports
+  in the last cycle of a drain window is still held in the next cycle,
+  when the thread holds no entry either.
+- A completion without ``cp_fault`` and ``cp_restart`` holds nothing off.
+  The idle entry of a waiting thread is never completed, so the interrupt
+  still flushes it.
+- A core reset clears the captured completions, and the threads are empty
+  after it, so no completion from before the reset holds an interrupt off.
+- Each thread is judged on its own completions. A completion of one thread
+  never holds off the other's interrupt, and both threads may be held in
+  one cycle.
+- A write of ``IRQ_MASK`` or ``IRQ_ENABLE`` in these cycles changes only
+  the first two conditions of section 3.1. The completion holds the
+  interrupt off whatever they are.
+
+The rule adds no cycle to an interrupt whose head gets no such completion.
+Where one does, the interrupt is not taken in those two cycles, and the
+entry's status then holds it off until the entry's own recovery, after
+whose drain window the interrupt is taken as in section 3.3. The fault and
+serialize decisions do not read the rule, so the recovery latency of
+section 3.3 is unchanged.
+
+Release 1.0 lacked this rule. There a completion with ``cp_restart`` to
+the head was seen only from its status bits, and an interrupt decided in
+the two cycles before flushed the entry, which then ran again.
 
 3.2 Outcomes
 ------------

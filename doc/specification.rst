@@ -591,7 +591,14 @@ channel flop to its pin. It does not cover an SRAM access followed by the
 thread mux and the wire across the die, so each north input is captured in
 a flop within a few cells of its pin and each output is driven straight
 from a flop. Completions, interrupt requests and AHB inputs are also
-registered before use. The minimum external delay is 0 on all ports. Inputs
+registered before use, with one exception from release 1.1 on. The thread,
+index, fault and restart bits of each completion port are compared with
+the heads in the cycle they arrive, and the result holds off the
+interrupt decision ("Commit unit: interface", section 3.1.1). That path
+runs from the ``cp_`` pins through about nine cells to the decision flops
+of ``recovery_ctrl`` and to the dispatch ready flops of ``alloc_ctrl``,
+inside the 556 ps that the completion budget leaves. The minimum external
+delay is 0 on all ports. Inputs
 are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded with 4 fF.
 
 9.2 Port budgets in shift
@@ -858,3 +865,89 @@ find-first over 256 entries and the six completion writes are fixed at one
 cycle each, and the recovery loop at its limit, all under the SLVT cap.
 The cell count at 512 entries is uncertain by a factor of about 1.5 until
 the first synthesis.
+
+13 Release 1.1
+==============
+
+13.1 Change
+-----------
+
+Release 1.1 holds an interrupt off while a completion that marks the head
+faulting or serializing is on its way to the head's status
+("Commit unit: interface", section 3.1.1). Each completion port's thread
+and index are compared with the heads, at the ports and in the capture
+registers, and a match with ``cp_fault`` or ``cp_restart`` adds one term to
+the interrupt decision of ``recovery_ctrl``. No port, register or memory is
+added, and the fault and serialize decisions are unchanged, so the loop of
+section 3.4 keeps its schedule.
+
+13.2 ECO on the release 1.0 database
+------------------------------------
+
+Release 1.1 is made as a functional ECO on the routed release 1.0
+database. The RTL, scripts and constraints of release 1.0 stay as they
+are, so ``make`` rebuilds that database, and its final DEF must keep the
+MD5 sum recorded in ``runs/release-1.0.rst``. The RTL, model and testbench
+changes are one patch, ``eco/interrupt_window.patch``, which ``make``
+applies to a copy. The ECO then runs as the stages below.
+
+1. The patched RTL is synthesized with the script and constraints of
+   release 1.0.
+2. The netlist patch (``eco/netlist_patch.py``) simulates the routed and
+   the new netlist on the same 8,192 random vectors. Every data input of a
+   register, clock gate or macro whose function differs takes the new
+   netlist's logic, copied gate by gate back to the first routed nets of
+   the same function. Where moving the loads of one routed net onto a new
+   net puts several inputs right, only that net's new logic is copied. A
+   routed net that feeds four or more new pins feeds them through one new
+   buffer. Routed gates that then drive nothing are removed, and the
+   patched netlist is simulated again against the new one.
+3. Layout (``eco/layout.tcl``) places each new cell at the mean of the
+   cells it connects to, in the room of the fill and decap cells around
+   it, with every release cell locked. The touched nets are routed again
+   by incremental global routing and detailed routing, and the gaps take
+   fill without metal.
+4. Repair (``eco/repair.tcl``) runs setup and hold repair on extracted
+   parasitics with every release cell kept as it is, so only new cells are
+   sized and buffers go in on any net. The nets of the changed cells are
+   routed again.
+
+No flop is added, so the scan chains and the clock tree stay as they are.
+
+13.3 Targets from the synthesized difference
+--------------------------------------------
+
+The synthesized difference and the netlist patch are given in the table
+below.
+
+================================= =========== =========== ==========
+Figure                            Release 1.0 Release 1.1 Difference
+================================= =========== =========== ==========
+cells after synthesis             36,881      37,110      +229
+registers after synthesis         6,428       6,428       0
+data inputs with a new function                           17
+cells copied by the patch                                 532
+tap buffers                                               36
+routed cells removed                                      163
+nets touched by the patch                                 1,569
+================================= =========== =========== ==========
+
+The 17 data inputs are the decision registers of ``recovery_ctrl``
+(``busy_q``, ``waiting_q``, ``kind_q``, ``line_q`` and ``first_q``) and the
+two dispatch ready flops of ``alloc_ctrl``, which read the decision. The
+patch copies more cells than synthesis adds, because synthesis merged the
+decision into the find-first over the stop mask, and part of that tree
+comes along with the new term.
+
+The ECO's own targets are goals on the frozen figures of the sign-off
+command, given in the table below.
+
+=============== ====== =====================================================
+Figure          Bound  Derivation
+=============== ====== =====================================================
+cells added     650    the patch's 568 cells and up to 82 repair buffers
+cells moved     0      every release cell stays in place
+nets rerouted   3,400  the 1,569 nets of the patch and the nets of repaired
+                       cells, with as many again for neighbouring wires
+                       that the router moves
+=============== ====== =====================================================
