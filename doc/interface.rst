@@ -340,7 +340,9 @@ covered in every cycle in which it is the head: in cycle ``m`` and
 ``m + 1`` by the completion and from cycle ``m + 2`` by its status bits.
 This holds for an entry that becomes the head in the completion's cycle
 and for one that becomes the head in the cycle after it, when the entries
-before it retire in the completion's cycle. While an interrupt is pending
+before it retire in the completion's cycle. The head moves at the end of
+the cycle in which entries retire, so in the cycle of their retire pulse
+the next entry is already the head. While an interrupt is pending
 and unmasked with the enable set, the thread retires nothing, so its head
 stays in place until a decision is taken.
 
