@@ -16,6 +16,13 @@ runs at 900 MHz (1.111 ns) and ``hclk`` at 400 MHz (2.5 ns), in the modes
 pins are on M9. Ports and behaviour are given in "Commit unit: interface",
 and sizes, floorplan and timing budgets in "Commit unit: specification".
 
+This datasheet is of release 1.1, the functional ECO on release 1.0
+("Commit unit: specification", section 13). Release 1.1 holds an interrupt
+off while a fault or restart completion to the head is on its way to the
+head's status ("Commit unit: interface", section 3.1.1), and changes no
+port, pin, outline, grid or clock tree. Tables drawn from a release 1.0
+run say so.
+
 This datasheet gathers what the parent needs besides those documents: the
 hand-off views, the technology set-up of the flow, the layer RC table, the
 stage margins and the results of both correlation checks. Each figure names
@@ -24,8 +31,9 @@ the run that made it.
 2 Views
 =======
 
-``make views`` writes the hand-off views into ``build/cmt/views/`` from the
-final database, the output of the ECO stage, and reads each one back. They
+``make views`` writes the hand-off views of release 1.1 into
+``build/cmt-1.1/views/`` from the final database of the ECO, and reads each
+one back. They
 are build results and are not kept in the repository. The views are listed
 in the table below. Their content, their assumptions and the read-back
 rules are given in "Commit unit: integration", section 2.

@@ -15,11 +15,23 @@ as one hardened, flat block on ASAP7 with its supply pins on M9. Its ports,
 registers and behaviour are given in "Commit unit: interface", and its sizes,
 floorplan and timing budgets in "Commit unit: specification".
 
+These notes and the views are of release 1.1, a functional ECO on the
+routed release 1.0 block ("Commit unit: specification", section 13). At
+the interface it changes only when an interrupt is taken: a completion
+that marks the head faulting or serializing holds the interrupt off while
+it is on its way to the head ("Commit unit: interface", section 3.1.1).
+The ports, pins, outline, supply grid and clock tree are those of release
+1.0, and every release 1.0 cell keeps its place, so a parent floorplanned
+around release 1.0 takes release 1.1 unchanged. The completion inputs
+``cp_valid``, ``cp_thread``, ``cp_index``, ``cp_fault`` and ``cp_restart``
+now also reach the interrupt decision in the cycle they arrive, inside
+their budget of section 9.1 of the specification.
+
 2 Views
 =======
 
-``make views`` writes the views in ``build/cmt/views/`` from the final
-database, the output of the ECO stage. Each view is read back in the
+``make views`` writes the views of release 1.1 in ``build/cmt-1.1/views/``
+from the final database of the ECO. Each view is read back in the
 session that writes it, and the target fails if one cannot be read. The
 views are build results and are not kept in the repository.
 
