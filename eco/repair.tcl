@@ -153,12 +153,59 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 set antenna_violations [check_antennas -report_file $result/antenna.rpt]
+
+# ------------------------------------------------------------------------------
+#  Router markers
+# ------------------------------------------------------------------------------
+
+# The router's checker runs on the whole block. Nets at a marker lose their
+# wires and are routed again, up to three rounds.
+proc marker_nets {report} {
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
 drt::check_drc -output_file $result/drc.rpt
+set markers [marker_nets $result/drc.rpt]
+set rerouted 0
+for {set round 1} {[llength $markers] > 0 && $round <= 3} {incr round} {
+  puts "ECO repair: round $round reroutes [llength $markers] nets at router markers"
+  incr rerouted [llength $markers]
+  global_route -start_incremental
+  foreach net $markers {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $result/route_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+  drt::check_drc -output_file $result/drc.rpt
+  set markers [marker_nets $result/drc.rpt]
+}
 set file [open $result/drc.rpt]
 set drc_violations [regexp -all -line {^violation type} [read $file]]
 close $file
 set file [open $result/summary.txt a]
-puts $file "eco-repair     router DRC $drc_violations, antenna $antenna_violations"
+puts $file "eco-repair     router DRC $drc_violations after $rerouted nets rerouted at markers, antenna $antenna_violations"
 close $file
 
 # ------------------------------------------------------------------------------
