@@ -143,7 +143,7 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
  
    // AHB master
    ahb_op       ahb_queue[$];
-@@ -2635,6 +2639,615 @@
+@@ -2635,6 +2639,625 @@
      cycles(10);
    endtask
  
@@ -169,10 +169,12 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
 +    endcase
 +  endfunction
 +
-+  function automatic void hold_completion(longint at, int thread, int entry, int variant);
++  function automatic void hold_completion(longint at, int thread, int entry, int variant, int port);
 +    int first;
 +    int second;
 +    first  = rng.below(6);
++    if (port >= 0)
++      first = port;
 +    second = (first + 1 + rng.below(5)) % 6;
 +    case (variant)
 +      HOLD_RESTART:   complete_at(at, first, thread, entry, 0, 1, 6'(rng.below(64)), rng.next());
@@ -296,8 +298,8 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
 +  endtask
 +
 +  // Completion to the settled head in cycle m, the line rising in cycle
-+  // m + offset
-+  task automatic irq_holdoff(int thread, int variant, int offset);
++  // m + offset, on a given port or any port (-1)
++  task automatic irq_holdoff(int thread, int variant, int offset, int port = -1);
 +    group_t   group;
 +    int       tag;
 +    int       entry;
@@ -319,9 +321,10 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
 +    at     = now() + 10;
 +    rise   = at + offset;
 +    decide = rise + irq_delay - 3;
-+    label  = $sformatf("t%0d entry %0d %s, line %0d rising at %0d, decision at %0d", thread, entry,
-+                       hold_name(variant), line, offset, decide - at);
-+    hold_completion(at, thread, entry, variant);
++    label  = $sformatf("t%0d entry %0d %s%s, line %0d rising at %0d, decision at %0d", thread, entry,
++                       hold_name(variant), port >= 0 ? $sformatf(" on port %0d", port) : "", line, offset,
++                       decide - at);
++    hold_completion(at, thread, entry, variant, port);
 +    cycles(int'(rise - now()));
 +    irq_level[8*thread + line] = 1'b1;
 +    wait_restore(thread, previous, 100);
@@ -714,6 +717,13 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
 +          irq_holdoff(t, variant, decide + 3 - irq_delay);
 +      for (int offset = -4; offset <= 4; offset += 2)
 +        irq_holdoff(t, HOLD_PLAIN, offset);
++
++      // every port, decided around the port and captured stages
++      for (int port = 0; port < 6; port++)
++        for (int decide = -1; decide <= 1; decide++) begin
++          irq_holdoff(t, HOLD_FAULT, decide + 3 - irq_delay, port);
++          irq_holdoff(t, HOLD_PLAIN, decide + 3 - irq_delay, port);
++        end
 +    end
 +    auto_on[0] = 0;
 +    auto_on[1] = 0;
@@ -759,7 +769,7 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
    task automatic test_interrupt();
      handler_on     = 1;
      handler_enable = 1;
-@@ -2676,6 +3289,7 @@
+@@ -2676,6 +3299,7 @@
        irq_masks_and_priority(t);
        irq_empty_thread(t);
      end
@@ -767,7 +777,7 @@ diff -ru a/tb/cmt_tb.sv b/tb/cmt_tb.sv
    endtask
  
    // ------------------------------------------------------------------------
-@@ -3945,6 +4559,10 @@
+@@ -3945,6 +4569,10 @@
      handler_busy    = 0;
      handled[0]      = 0;
      handled[1]      = 0;
