@@ -254,7 +254,7 @@ The six cases are listed in the table below.
        while masked or disabled, and IRQ_PENDING read back.
 
 
-2 Review of release 1.1
+3 Review of release 1.1
 =======================
 
 The change of release 1.1 ("Commit unit: specification", section 13) was
