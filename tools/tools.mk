@@ -48,9 +48,11 @@ endef
 EQUIV_ROOT = $(realpath $(BUILD))/equiv
 EQUIV_WALL_S = 3600
 
-# $(call equiv_run,NAME,NETLIST,SYNTH_DIR,KIND) with KIND synth or placed
+# $(call equiv_run,NAME,NETLIST,SYNTH_DIR,KIND[,RTL]) with KIND synth or placed,
+# against the design's RTL unless RTL names other files
 define equiv_run
-	tclsh $(EQUIV_SCRIPT) $(EQUIV_ROOT)/$(1) $(2) $(3) $(4) $(TECH) $(TOOL_THREADS) $(EQUIV_WALL_S) $(RTL_FILES)
+	tclsh $(EQUIV_SCRIPT) $(EQUIV_ROOT)/$(1) $(2) $(3) $(4) $(TECH) $(TOOL_THREADS) $(EQUIV_WALL_S) \
+	    $(or $(5),$(RTL_FILES))
 endef
 
 # ----------------------------------------------------------------------------
