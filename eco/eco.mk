@@ -67,17 +67,15 @@ $(ECO_NETLIST): $(STAMPS)/eco-synth.sum
 
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_BUILD)/equiv/synth.pass: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_BUILD)/equiv/synth.pass: $(ECO_NETLIST)
 	@rm -f $@
-	$(call equiv_run,eco-synth,$(ECO_NETLIST),$(ECO_SYNTH_DIR),synth)
+	$(call equiv_run,eco-synth,$(ECO_NETLIST),$(ECO_SYNTH_DIR),synth,$(ECO_RTL_FILES))
 	@mkdir -p $(dir $@)
 	touch $@
 
-$(ECO_BUILD)/equiv/final.pass: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_BUILD)/equiv/final.pass: $(ECO_FINAL_DIR)/cmt.v $(ECO_NETLIST)
 	@rm -f $@
-	$(call equiv_run,eco-final,$(ECO_FINAL_DIR)/cmt.v,$(ECO_SYNTH_DIR),placed)
+	$(call equiv_run,eco-final,$(ECO_FINAL_DIR)/cmt.v,$(ECO_SYNTH_DIR),placed,$(ECO_RTL_FILES))
 	@mkdir -p $(dir $@)
 	touch $@
 
@@ -173,7 +171,7 @@ ECO_CHECKS = check-scan-shift check-reset-x check-slvt check-utilization check-c
 
 eco-checks: $(ECO_FINAL_FILES) $(ECO_BUILD)/equiv/synth.pass $(ECO_BUILD)/equiv/final.pass eco-patch-bad
 	$(MAKE) -k $(ECO_CHECKS) CHECKS_BUILD=$(ECO_BUILD)/checks ROUTED_DEF=$(ECO_FINAL_DIR)/cmt.def \
-	    SCAN_NETLIST=$(ECO_FINAL_DIR)/cmt.v RTL_FILES="$(ECO_RTL_FILES)"
+	    SCAN_NETLIST=$(ECO_FINAL_DIR)/cmt.v CHECK_RTL_FILES="$(ECO_RTL_FILES)"
 
 # The committed frozen table must list exactly the gates that the patch removes
 eco-frozen: $(ECO_PATCH_DIR)/patch.tcl
