@@ -199,8 +199,9 @@ external delay of 0. In scan shift both clocks run at 100 MHz.
 
 Timed flat at the parent, hold inside a block can read 4 to 6 ps worse
 than in the block alone. The block's hold repair therefore aims 9 ps past
-zero at its last stage, 6 ps more than the block itself needs, and the
-release run gives +10.7 ps at FF in both modes (``runs/release-1.0.rst``).
+zero at its last stage, 6 ps more than the block itself needs. The whole
+run of release 1.1 gives +10.5 ps at FF in both modes
+(``runs/release-1.1.rst``), against +10.7 ps for release 1.0.
 
 4 Resets
 ========
@@ -248,14 +249,21 @@ to the cells. The drops of the levels of a hierarchy add, so the limit is
 divided between them, and the block takes half of it, 1.0% (7 mV), from its
 feed points. The block's drop is given in the table below for the feed
 points at 20 um per net and, for a sparser parent, at 40 um per net
-(``make ir-feed40``).
+(``make ir-feed40`` for release 1.0 and ``make eco-feed40`` for release
+1.1).
 
-================================== ============ ============
-Feed points                        VDD          VSS
-================================== ============ ============
-20 um per net (``release-1.0``)    0.94%        0.89%
-40 um per net (``release-feed40``) 1.19%        0.89%
-================================== ============ ============
+====================================== ============ ============
+Feed points                            VDD          VSS
+====================================== ============ ============
+20 um per net, release 1.1             0.94%        0.90%
+(``release-1.1``)
+40 um per net, release 1.1             1.20%        0.90%
+(``release-1.1-feed40``)
+20 um per net, release 1.0             0.94%        0.89%
+(``release-1.0``)
+40 um per net, release 1.0             1.19%        0.89%
+(``release-feed40``)
+====================================== ============ ============
 
 At 40 um the SRAMs drop up to 0.58% (checkpoint) and 0.78% (payload),
 against 0.35% and 0.62% at 20 um. At 40 um the worst cell is an input

@@ -27,7 +27,7 @@ ECO_FINAL_FILES = $(ECO_FINAL_DIR)/cmt.def $(ECO_FINAL_DIR)/cmt.v $(ECO_FINAL_DI
 RELEASE_DEF_MD5 = 3e19e8b5c4dd57cf1d60240422900a20
 
 .PHONY: eco-src eco-synth eco-equiv eco-patch eco-layout eco-repair eco-final eco-bench \
-        eco-bench-checks eco-mutants eco-signoff-run eco-checks eco-frozen eco-patch-bad release-check
+        eco-bench-checks eco-mutants eco-signoff-run eco-checks eco-frozen eco-patch-bad eco-feed40 release-check
 
 # ------------------------------------------------------------------------------
 #  Patched sources
@@ -193,3 +193,13 @@ eco-patch-bad: $(ECO_PATCH_DIR)/patch.tcl
 	@grep -E '^mismatches after +[1-9]' $(ECO_PATCH_DIR)/bad.txt \
 	    || { cat $(ECO_PATCH_DIR)/bad.log; echo "eco-patch-bad: failed for another reason"; exit 1; }
 	@echo "eco-patch-bad: failed on its bad input"
+
+# Drop of release 1.1 with the parent's straps at 40 um per net, as
+# ir-feed40 does for release 1.0
+ECO_FEED40_DIR = $(ECO_BUILD)/feed40
+eco-feed40: $(ECO_FINAL_FILES)
+	mkdir -p $(ECO_FEED40_DIR)
+	python3 flow/power_sources.py --def $(ECO_FINAL_DIR)/cmt.def --out $(ECO_FEED40_DIR)/cmt.sources.toml --pitch 40
+	sed 's|"$(SOURCES)"|"$(ECO_FEED40_DIR)/cmt.sources.toml"|' $(ECO_CONFIG) > $(ECO_FEED40_DIR)/cmt_eco.toml
+	grep -q '$(ECO_FEED40_DIR)/cmt.sources.toml' $(ECO_FEED40_DIR)/cmt_eco.toml
+	signoff run $(ECO_FEED40_DIR)/cmt_eco.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff-feed40
