@@ -951,3 +951,26 @@ nets rerouted   3,400  the 1,569 nets of the patch and the nets of repaired
                        cells, with as many again for neighbouring wires
                        that the router moves
 =============== ====== =====================================================
+
+13.4 Verification
+-----------------
+
+The patch changes the reference model and the interrupt run. The model
+fails an interrupt that flushes an entry whose fault or restart completion
+was at the ports in or before the earliest cycle in which the interrupt
+can have been decided. The interrupt run sweeps the line around a restart
+completion to the head on both threads, and covers a fault, a fault with a
+restart, two ports on one entry, a plain completion, every completion port
+with a fault-only and a plain completion, an entry that reaches the head
+as older ones retire, completions dropped in a drain window, both threads
+at once, the other thread's index, an ``IRQ_MASK`` write over the bus and
+a core reset. The run must fail on the release 1.0 RTL. The twelve runs
+stay under 40 seconds together.
+
+Release 1.1 is signed off with ``signoff/cmt_eco.toml``, which includes
+the locked limits and the modes and ports of release 1.0, freezes the
+release's ports, pins, pin order, outline, placement and clock tree, and
+holds the targets of section 13.3 as goals. ``make signoff`` runs it beside
+``signoff/cmt.toml`` and runs the project's checks of section 11.2 on both
+layouts, the setup margin by stage aside, together with both equivalence
+checks of the patched RTL.

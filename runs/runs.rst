@@ -48,6 +48,13 @@ release-1.0      2026-12-20 71aeca6 sign-off   +114.9   0        +10.7 0        
 release-feed40   2026-12-20 71aeca6 sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.0.rst
 release-1.0-bars 2026-12-20 bb65b0e sign-off   +114.9   0        +10.7 0        0     6,489.6    release-1.0.rst
 margins-1        2026-12-20 working ECO        +59.6    0        +11.9 0        n/a   6,551.1    release-1.0.rst
+eco-0            2026-12-20 working ECO        failed   n/a      n/a   n/a      0     n/a        release-1.1.rst
+eco-1            2026-12-20 working ECO        +20.0    0        +11.8 n/a      0     n/a        release-1.1.rst
+eco-2            2026-12-20 working ECO        +56.3    0        +11.9 n/a      0     n/a        release-1.1.rst
+eco-3            2026-12-20 working ECO        +94.1    0        +11.8 n/a      0     n/a        release-1.1.rst
+eco-4            2026-12-20 working ECO        +107.9   0        +11.9 n/a      0     6,537.4    release-1.1.rst
+release-1.1      2026-12-21 86f4be4 sign-off   +110.1   0        +10.5 0        0     6,537.4    release-1.1.rst
+release-1.1-f40  2026-12-21 fee867b sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.1.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
