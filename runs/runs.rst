@@ -54,6 +54,7 @@ eco-2            2026-12-20 working ECO        +56.3    0        +11.9 n/a      
 eco-3            2026-12-20 working ECO        +94.1    0        +11.8 n/a      0     n/a        release-1.1.rst
 eco-4            2026-12-20 working ECO        +107.9   0        +11.9 n/a      0     6,537.4    release-1.1.rst
 release-1.1      2026-12-21 86f4be4 sign-off   +110.1   0        +10.5 0        0     6,537.4    release-1.1.rst
+release-1.1-bars 2026-12-21 4b8c3ba sign-off   +110.1   0        +10.5 0        0     6,537.4    release-1.1.rst
 release-1.1-f40  2026-12-21 fee867b sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.1.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 

@@ -27,6 +27,36 @@ every 10 um over the logic and four narrow ones over each SRAM's centre. M1
 is left out. The placed block, with cells and macros only, is in
 [doc/layout.png](doc/layout.png).
 
+## Release 1.1
+
+Release 1.1 holds an interrupt off while a completion that marks the head
+faulting or serializing is on its way to the head's status ("Commit unit:
+interface", section 3.1.1). In release 1.0 an interrupt decided in the two cycles
+between such a completion at the ports and its status bits flushed the
+entry, which then ran again. It is made as a functional ECO on the routed
+release 1.0 database, which `make` still rebuilds unchanged: the RTL, model
+and bench change is one patch, `eco/interrupt_window.patch`, applied to a
+copy, and `eco/` holds the stages that synthesize it, patch the routed
+netlist (568 cells added, 163 removed), place and route the new cells with
+every release cell locked, and repair the new logic on extracted
+parasitics ("Commit unit: specification", section 13).
+
+Release 1.1 is commit `4b8c3ba`. It is **signed off**: the whole run
+`release-1.1` (`make -k signoff SIGNOFF_ARGS=--record` from a clean clone
+of `86f4be4`, whose design, flow and constraints `4b8c3ba` keeps) gave
+SIGNOFF PASS for `signoff/cmt_eco.toml` in both modes at every corner, with
+29 checks passed and the ECO's goals met, and the project's own checks
+passed on both layouts. The release run `release-1.1-bars` (`signoff run
+signoff/cmt_eco.toml --release` in the same clone at `4b8c3ba`) gave
+SIGNOFF PASS with every release bar, 30 checks passed and the record check
+holding all 15 figures of `cmt_eco` to the committed `runs/signoff.csv`.
+In the same whole run, `signoff/cmt.toml` on the rebuilt release 1.0 gave
+SIGNOFF PASS again (28 passed), with its recorded figures unchanged. Both
+runs are recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst). `make views` builds the
+views of release 1.1, and the integration notes and the datasheet say what
+changed at the interface.
+
 ## Release 1.0
 
 Release 1.0 is commit `bb65b0e`. It is **signed off**: the whole run
@@ -45,78 +75,97 @@ views` and described in the integration notes and the datasheet
 
 ## Targets and measured results
 
-The table gives each target against the measurement of `release-1.0`.
+The table gives each target against the measurement of `release-1.1`,
+with release 1.0's figure beside it where the ECO moved it.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +114.9 ps at SS (TT +199.0, FF +230.9) | release-1.0 | met |
-| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +10.7 ps at FF, +29.2 ps at SS | release-1.0 | met |
-| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +320.1 ps at SS | release-1.0 | met |
-| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 12.8 ps from the mean arrival, clock-pin slew 50.0 ps, 0 of 1,817 port registers over | release-1.0 | met |
-| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | release-1.0 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | release-1.0 | met |
-| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | release-1.0 (bench) | met |
-| Recovery loop without contention | at most 6 cycles | 5 | release-1.0 (bench) | met |
-| Instances, without taps, fill and decap | about 48,000 | 49,103 with the 8 SRAMs | release-1.0 (checks) | met |
-| SLVT share of instances | at most 25% | 3.72% | release-1.0 (checks) | met |
-| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | release-1.0 (goals) | met |
-| Utilization at the floorplan | 49 to 51% | 49.58% at floorplan, 53.49% final | release-1.0 (checks) | met |
-| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | release-1.0 | met |
-| Static IR drop per rail, from the parent's feed points | at most 2% | 0.94% VDD, 0.89% VSS | release-1.0 | met |
-| The block's share of the supply drop | at most 1.0% per rail | 0.94% VDD, 0.89% VSS; SRAMs at most 0.62% | release-1.0 | met |
-| DRC | no rule beyond a stock block's | no judged marker | release-1.0 | met |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | release-1.0 | met |
-| Layer RC, estimate against extraction | within 5% per layer | 2.50% at most | release-1.0 (checks) | met |
-| Setup margin per stage, synthesis to global routing | no endpoint that meets its margin at global routing fails after extraction | 0 escapes; margins 407, 224, 145, 27 ps against worst losses of 418.7, 229.5, 79.8, 25.2 ps | release-1.0 (checks) | met |
-| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 44.8 ps, insertion 245.2 ps | release-1.0 (checks) | met |
-| Scan chains | 16 chains shift | 16 of 16 | release-1.0 (checks) | met |
-| Control outputs after reset, four states | none unknown | 0 | release-1.0 (checks) | met |
-| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | release-1.0 | met |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | release-1.0 | met |
-| CI time, `.ci/run` on a clean clone | under 20 minutes | 17.4 minutes at `71aeca6`, at low priority beside a whole run | CI check | met |
+| Target | Specification | Measured, release 1.1 | Release 1.0 | Run | Status |
+|---|---|---|---|---|---|
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +110.1 ps at SS (TT +197.2, FF +232.0) | +114.9 ps | release-1.1 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +10.5 ps at FF, +29.2 ps at SS | +10.7 ps | release-1.1 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +317.6 ps at SS | +320.1 ps | release-1.1 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 13.9 ps from the mean arrival, clock-pin slew 50.0 ps, 0 of 1,832 port registers over | 12.8 ps | release-1.1 | met |
+| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | same | release-1.1 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | same | release-1.1 | met |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | 3,995 | release-1.1 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | 5 | release-1.1 (bench) | met |
+| Instances, without taps, fill and decap | about 48,000 | 49,508 with the 8 SRAMs | 49,103 | release-1.1 (checks) | met |
+| SLVT share of instances | at most 25% | 3.73% | 3.72% | release-1.1 (checks) | met |
+| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | same | release-1.1 (goals) | met |
+| Utilization at the floorplan | 49 to 51% | 49.58% at floorplan, 53.68% final | 53.49% final | release-1.1 (checks) | met |
+| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | same | release-1.1 | met |
+| Static IR drop per rail, the block's share | at most 1.0% per rail (locked) | 0.94% VDD, 0.90% VSS | 0.94%, 0.89% | release-1.1 | met |
+| DRC | no rule beyond a stock block's | no judged marker | same | release-1.1 | met |
+| LVS, equivalence, RTL match, gate simulation | pass | pass, against the patched RTL | pass | release-1.1 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 2.89% at most | 2.50% | release-1.1 (checks) | met |
+| Clock skew and insertion over registers and macro clock pins | skew within 10% of the period | clk_core 44.6 ps, insertion 246.2 ps | 44.8 ps | release-1.1 (checks) | met |
+| Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | release-1.1 (checks) | met |
+| Control outputs after reset, four states | none unknown | 0 | 0 | release-1.1 (checks) | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | same | release-1.1 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; 20 of 20 with the per-port sweep (`1ac507c`) | 29 of 30, 20 of 20 | release-1.1, mutants at 1ac507c | met |
+| Setup margin per stage | no escape | stages of release 1.0, not re-run for the ECO | 0 escapes | release-1.0 (checks) | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 15.8 minutes at `584db1b`, beside other runs | 17.4 minutes | CI check | met |
+
+The ECO's own targets ("Commit unit: specification", section 13.3) against the frozen
+figures of `release-1.1`:
+
+| Figure | Target | Measured |
+|---|---|---|
+| cells added | at most 650 | 568 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 3,400 | 2,331 |
+| cells removed (not a target) | | 163, listed in `signoff/cmt_eco.frozen.toml` |
+| ports, pins, pin order, outline, clock tree | unchanged | unchanged |
 
 Timing figures rest on the SRAMs' typical-only views with a 10% derate, and
 power and IR drop on their abstract models, so both are estimates.
-[signoff/pending](signoff/pending) lists no open item. The commits after
-`bb65b0e` change only documents, run records, the datasheet's tables and
-the routed picture, except `7a1b137`, which corrects a comment in the grid
-script and drops a variable that nothing read. A layout built from it has
-the release's final DEF byte for byte. CI runs the bench checks on each
-commit.
+[signoff/pending](signoff/pending) lists no open item. The release 1.0
+column gives the figures of `release-1.0`
+([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 ## Known weaknesses
 
+- An interrupt decided before a completion with `cp_restart` reaches the
+  ports still flushes that entry, up to the redirect's own cycle, since the
+  unit cannot see a completion that has not arrived. The interface keeps
+  release 1.0's contract: an entry whose side effect a flush cannot undo is
+  dispatched serializing, or holds its side effect until its retire pulse
+  (doc/design_review.rst, finding ECO-01).
+- The netlist patch copies 532 cells for a change that adds 229 in
+  synthesis, because synthesis merged the decision into the find-first over
+  the stop mask and part of that tree comes along. The worst setup path at
+  SS is now a release path, from a head index flop that also drives the new
+  compares through a tap buffer, at +110.1 ps against +114.9 ps in release
+  1.0.
+- The ECO made room for its cells by removing fill and decap cells around
+  them and filled the gaps with fill cells without metal after routing, so
+  release 1.1 has 46,333 decap cells against 50,250. No check judges decap,
+  since the drop analysis is static.
+- The stage margin correlation was not run again for release 1.1: the ECO
+  has no stages of its own, and those of release 1.0 are unchanged.
+- The make of the whole run `release-1.1` was stopped during its sign-off
+  runs, because its rule for the ECO's checks would have rebuilt release 1.0
+  from the patched RTL; the project's checks then ran from the fixed commit
+  on the same build (runs/release-1.1.rst, section 3).
 - The stage margins are the worst losses of `ir-base`, while the
-  specification's rule takes those of the previous complete run, which
-  would have given 428, 284, 170 and 25 ps from `full-4`. The rule also
-  does not settle. `release-1.0` lost 418.7 and 229.5 ps from synthesis
-  and placement, over margins of 407 and 224 ps, with no escape. The check
-  run `margins-1`, with the rule's margins, lost 453.3 and 302.2 ps there,
-  so these losses grow with the margins, and the flow's own setup estimate
-  at SS after the ECO stage fell from +123.3 to +59.6 ps. The largest
-  losses fall on endpoints that keep hundreds of picoseconds, such as a
-  synchronizer's first stage that synthesis does not time.
-- The drop is within the block's share with 0.06% left on VDD and 0.11% on
-  VSS. The worst cells are an SRAM clock buffer in the payload channel and
-  the input buffers behind the north ports, where the hold buffers of the
-  inputs crowd the rows. A parent with straps at 40 um per net takes the
-  block to 1.19% on VDD.
-- The layout checks for clock skew and layer RC, and the extracted stage of
-  the margin check, extract with no via resistance, while the path report
-  and sign-off give vias the platform's resistance.
-- The ECO stage's marker repair has been run only on two nets named by
-  hand (`ECO_REROUTE`), since the last layouts left the router's checker
-  with no marker.
-- An entry marked serializing only by its completion (`cp_restart`) can be
-  flushed by an interrupt decided in the two cycles before its status
-  reaches the head. The interface therefore asks rename to dispatch every
-  entry with side effects as serializing.
+  specification's rule takes those of the previous complete run, and the
+  rule does not settle: the check run `margins-1` with the rule's margins
+  lost more from synthesis and placement, and the flow's setup estimate at
+  SS after its ECO stage fell from +123.3 to +59.6 ps (runs/release-1.0.rst,
+  section 6).
+- The drop is within the block's share with 0.06% left on VDD and 0.10% on
+  VSS. The worst cells are the input buffers behind the north ports, where
+  the hold buffers of the inputs crowd the rows. A parent with straps at
+  40 um per net took release 1.0 to 1.19% on VDD.
+- The layout checks for clock skew and layer RC extract with no via
+  resistance, while the path report and sign-off give vias the platform's
+  resistance.
+- The router-marker repair of the ECO stages ran on the routed blocks of
+  both releases and found no marker, so it has rerouted nets only for the
+  two named by hand in release 1.0 (`ECO_REROUTE`).
 - One mutant survives (bit 6 of a payload copy's read tag stuck at 0). It
   throws away one head-copy read in 64 and reads it again, which delays a
-  recovery but never its payload. By analysis the worst case is a recovery
-  of 6 cycles at a head that has just moved, at the interface's bound, and a
-  probe of 54 settled head faults with the mutant on restored each in
-  exactly 5 cycles.
+  recovery but never its payload; by analysis the worst case is a recovery
+  of 6 cycles at a head that has just moved, at the interface's bound.
 
 ## Status
 
@@ -137,6 +186,11 @@ um2 with the SRAMs), and after routing `release-1.0` has 49,103 instances
 with the SRAMs. Every RTL change names its reason (a report, a review finding or
 a failing test) in its commit message.
 
+Release 1.1 keeps that RTL and changes it only in a copy, through
+`eco/interrupt_window.patch` (36 lines in `recovery_ctrl.sv` and 10 in
+`cmt.sv`), which synthesizes to 37,110 cells, 229 more, with the same 6,428
+registers.
+
 Flat timing across a hierarchy does not apply: the block is one flat level,
 so its own timing is the whole of it.
 
@@ -152,9 +206,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -k -j 4 --output-sync=target ci
 
-It runs two sign-off commands side by side:
+It runs four sign-off commands side by side:
 `signoff run signoff/cmt.toml --only lock,design,bench,coverage` and
-`signoff run signoff/cmt.toml --only mutants`. The mutants build a bench of
+`signoff run signoff/cmt.toml --only mutants` on release 1.0, and the same
+two on `signoff/cmt_eco.toml`, the patched RTL and bench of release 1.1 in
+a copy that `eco/interrupt_window.patch` makes. The mutants build a bench of
 their own, and in one command they would wait for the first bench to pass.
 Beside these run synthesis, the equivalence check of the synthesized netlist
 against the RTL, the floorplan and placement stages (which fail on an
@@ -172,8 +228,12 @@ Other targets:
 | `make synth` | technology set-up and synthesis into `build/cmt/synth` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
-| `make views` | hand-off views of the final block into `build/cmt/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
+| `make eco-final` | release 1.1: checks the release 1.0 DEF against its recorded checksum, applies the patch to a copy, synthesizes it, patches the routed netlist, places, routes and repairs the new logic, into `build/cmt-1.1/final` |
+| `make eco-bench` | sign-off's bench, coverage and mutant checks on the patched copy |
+| `make eco-checks` | the project's own checks on the layout of release 1.1, both equivalence checks of the patched RTL, and the netlist patch's bad case |
+| `make eco-frozen` | writes `signoff/cmt_eco.frozen.toml`, the frozen table with the gates that the patch removes; the ECO's final views fail while the committed table differs |
+| `make views` | hand-off views of release 1.1 into `build/cmt-1.1/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
+| `make signoff` | both releases from a clean checkout to GDS, the sign-off command on each configuration side by side, and the project's own checks on both layouts |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
 | `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
 | `make layer-rc` | derives the layer RC table `flow/layer_rc.tcl` from the routed block |
@@ -182,17 +242,18 @@ Other targets:
 | `make ir-feed40` | the drop analysis with the parent's feed points at 40 um per net |
 | `make datasheet-tables DATASHEET_RUN=NAME` | the datasheet's layer RC and stage margin tables from the two correlation checks' logs |
 | `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
-| `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
+| `make signoff SIGNOFF_ARGS=--record` | the whole run, writing the figures of both configurations to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
 
 A release takes two runs in one clean clone. `make -k signoff
 SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, which is committed, and
-`signoff run signoff/cmt.toml --release --out build/signoff-release` then
-holds the build to the release bars and to that file, with nothing open.
+`signoff run signoff/cmt_eco.toml --release --out build/signoff-release`
+then holds release 1.1 to the release bars and to that file, with nothing
+open.
 
-Every stage saves its database in `build/cmt/STAGE` and is redone only when
-the content of its inputs changes. `build/` may be a link to a folder under
-`/var/cache`.
+Every stage saves its database in `build/cmt/STAGE` (release 1.0) or
+`build/cmt-1.1/STAGE` (release 1.1) and is redone only when the content of
+its inputs changes. `build/` may be a link to a folder under `/var/cache`.
 
 ## Documents
 
