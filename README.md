@@ -68,8 +68,9 @@ checks passed on its layout, and the release run `release-1.0-bars`
 gave SIGNOFF PASS with every release bar, 29 checks passed and the
 record check holding all 15 figures to the committed `runs/signoff.csv`. Both are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst), and every run is listed in
-[runs/runs.rst](runs/runs.rst). The hand-off views are built by `make
-views` and described in the integration notes and the datasheet
+[runs/runs.rst](runs/runs.rst). Its hand-off views were built by `make
+views` at `bb65b0e`; from release 1.1 on the same target builds the views
+of release 1.1, described in the integration notes and the datasheet
 ([doc/integration.rst](doc/integration.rst),
 [doc/datasheet.rst](doc/datasheet.rst)).
 
