@@ -13,9 +13,6 @@ NETLIST   = $(SYNTH_DIR)/cmt.v
 STAMPS    = $(BUILD)/stamps
 
 CONFIG    = signoff/cmt.toml
-
-# Release 1.1, the functional ECO on this database (eco/eco.mk)
-ECO_BUILD = build/cmt-1.1
 JOBS      = 4
 SIGNOFF_JOBS = 12
 SIGNOFF_ARGS =
@@ -44,10 +41,7 @@ CI_CHECKS      ?=
 
 include checks/checks.mk
 
-# Release 1.1, the functional ECO on the release 1.0 database
-include eco/eco.mk
-
-.PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants ci signoff signoff-run signoff-runs \
+.PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants ci signoff signoff-run \
         clean FORCE
 
 all: synth
@@ -144,28 +138,16 @@ mutants:
 	signoff run $(CONFIG) --only $(MUTANT_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/mutants
 
 # Each rule writes files of its own, so CI runs these with make -j
-ci: bench eco-bench-checks eco-mutants equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
+ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 
-# Both releases, the command on each, then the project's own checks on both
-# layouts and the path report, which run even where the command fails
-# (make -k), since each miss is listed on its own.
-signoff: signoff-runs checks eco-checks path-report
+# The whole run, then the project's own checks and the path report, which
+# run even where the command fails (make -k), since each miss is listed on
+# its own.
+signoff: signoff-run checks path-report
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from a whole run
 signoff-run: $(NETLIST) $(FINAL_FILES)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
-
-# The two runs side by side, each with its own folder and log
-PAIR_JOBS = 5
-
-signoff-runs: $(NETLIST) $(FINAL_FILES) release-check $(ECO_NETLIST) $(ECO_FINAL_FILES) $(ECO_BUILD)/frozen.pass
-	signoff run $(CONFIG) -j $(PAIR_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff \
-	    > $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -j $(PAIR_JOBS) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff \
-	    > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	tail -3 $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
-	exit $$(( release_status || eco_status ))
 
 clean:
 	rm -rf $(BUILD)

@@ -25,7 +25,6 @@ FINAL_SPEF    ?=
 LAYOUT_DEF    ?= $(firstword $(wildcard $(ROUTED_DEF)) $(PLACED_DEF))
 SCAN_NETLIST  ?= $(firstword $(wildcard $(BUILD)/final/cmt.v) $(BUILD)/place/cmt.v)
 MARGINS       ?= flow/margins.tcl
-CHECK_RTL_FILES ?= $(RTL_FILES)
 
 SIM_MODELS    = model/fakeregfile_128x64.sv model/fakeram7_64x256.sv
 LAYER_RC      = flow/layer_rc.tcl
@@ -106,12 +105,12 @@ RESET_X = SIM_RUN="$(SIM_RUN)" tclsh checks/reset_x.tcl
 
 check-reset-x:
 	$(call run_check,reset_x,$(RESET_X) $(CHECKS_BUILD)/reset_x $(TECH) $(SCAN_NETLIST) $(CHAINS_FILE) \
-	    "$(SIM_MODELS)" "$(CHECK_RTL_FILES)")
+	    "$(SIM_MODELS)" "$(RTL_FILES)")
 
 # The redirect PC loses its reset in a copy of the RTL
 check-reset-x-bad:
 	$(call expect_fail,reset_x_bad,$(RESET_X) $(CHECKS_BUILD)/reset_x_bad $(TECH) $(SCAN_NETLIST) $(CHAINS_FILE) \
-	    "$(SIM_MODELS)" "$(CHECK_RTL_FILES)" $(CASES)/reset_x_lost_reset.txt,rtl +fr_redirect_pc +48 bits unknown)
+	    "$(SIM_MODELS)" "$(RTL_FILES)" $(CASES)/reset_x_lost_reset.txt,rtl +fr_redirect_pc +48 bits unknown)
 
 # ------------------------------------------------------------------------------
 #  SLVT share and utilization

@@ -1,10 +1,10 @@
 # ==============================================================================
-#  views.mk                        hand-off views of release 1.1
+#  views.mk                        hand-off views of the final block
 # ==============================================================================
 
-VIEWS_DIR    = $(ECO_BUILD)/views
+VIEWS_DIR    = $(BUILD)/views
 VIEWS_WORK   = $(VIEWS_DIR)/work
-FINAL_DB     = $(ECO_BUILD)/final/cmt.odb
+FINAL_DB     = $(ECO_DIR)/cmt.odb
 
 VIEW_MODES   = func shift
 VIEW_CORNERS = SS TT FF
@@ -39,7 +39,7 @@ endef
 #  GDS
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/cmt.gds: $(ECO_BUILD)/final/cmt.gds
+$(VIEWS_DIR)/cmt.gds: $(FINAL_DIR)/cmt.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
