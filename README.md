@@ -33,12 +33,11 @@ Release 1.1 holds an interrupt off while a completion that marks the head
 faulting or serializing is on its way to the head's status ("Commit unit:
 interface", section 3.1.1). In release 1.0 an interrupt decided in the two cycles
 between such a completion at the ports and its status bits flushed the
-entry, which then ran again. It is made as a functional ECO on the routed
-release 1.0 database, which `make` still rebuilds unchanged: the RTL, model
-and bench change is one patch, `eco/interrupt_window.patch`, applied to a
-copy, and `eco/` holds the stages that synthesize it, patch the routed
-netlist (568 cells added, 163 removed), place and route the new cells with
-every release cell locked, and repair the new logic on extracted
+entry, which then ran again. It was made as a functional ECO on the routed
+release 1.0 database: the RTL, model and bench change was one patch,
+applied to a copy, and the ECO stages synthesized it, patched the routed
+netlist (568 cells added, 163 removed), placed and routed the new cells with
+every release cell locked, and repaired the new logic on extracted
 parasitics ("Commit unit: specification", section 13).
 
 Release 1.1 is commit `4b8c3ba`. It is **signed off**: the whole run
@@ -50,12 +49,28 @@ passed on both layouts. The release run `release-1.1-bars` (`signoff run
 signoff/cmt_eco.toml --release` in the same clone at `4b8c3ba`) gave
 SIGNOFF PASS with every release bar, 30 checks passed and the record check
 holding all 15 figures of `cmt_eco` to the committed `runs/signoff.csv`.
-In the same whole run, `signoff/cmt.toml` on the rebuilt release 1.0 gave
-SIGNOFF PASS again (28 passed), with its recorded figures unchanged. Both
-runs are recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst). `make views` builds the
-views of release 1.1, and the integration notes and the datasheet say what
-changed at the interface.
+Both runs are recorded in [runs/release-1.1.rst](runs/release-1.1.rst).
+
+The change now stands in the RTL, the reference model and the bench
+themselves (commit `18848f5`), and main builds one design, the next
+release, from that RTL. The ECO stages and their configuration left main
+with it, since the patch can't be applied twice and release 1.0's final
+DEF can't be rebuilt from the new RTL.
+
+## Rebuilding a release
+
+Each release is rebuilt from its own commit, in a clean clone:
+
+| Release | Commit | Command |
+|---|---|---|
+| 1.0 | `bb65b0e` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
+| 1.1 | `4b8c3ba` | `make eco-final`, then `signoff run signoff/cmt_eco.toml --release --out build/signoff-release`; the project's checks on it with `make eco-checks` at `fee867b`, whose rule no longer reaches release 1.0's stages with the patched RTL |
+
+The lock that sign-off compares now holds release 1.1's bench and model at
+their own paths, which those commits keep only in the patch. Beside the
+current lock the lock check therefore fails at both commits (`signoff run
+--only lock`, run at `bb65b0e` and `4b8c3ba`), and it is the only check
+that reads the lock.
 
 ## Release 1.0
 
@@ -69,8 +84,8 @@ gave SIGNOFF PASS with every release bar, 29 checks passed and the
 record check holding all 15 figures to the committed `runs/signoff.csv`. Both are recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst), and every run is listed in
 [runs/runs.rst](runs/runs.rst). Its hand-off views were built by `make
-views` at `bb65b0e`; from release 1.1 on the same target builds the views
-of release 1.1, described in the integration notes and the datasheet
+views` at `bb65b0e`, and those of release 1.1 by the same target at
+`14dc83c`, described in the integration notes and the datasheet
 ([doc/integration.rst](doc/integration.rst),
 [doc/datasheet.rst](doc/datasheet.rst)).
 
@@ -187,10 +202,12 @@ um2 with the SRAMs), and after routing `release-1.0` has 49,103 instances
 with the SRAMs. Every RTL change names its reason (a report, a review finding or
 a failing test) in its commit message.
 
-Release 1.1 keeps that RTL and changes it only in a copy, through
-`eco/interrupt_window.patch` (36 lines in `recovery_ctrl.sv` and 10 in
-`cmt.sv`), which synthesizes to 37,110 cells, 229 more, with the same 6,428
-registers.
+Release 1.1 changed that RTL in a copy, through a patch of 36 lines in
+`recovery_ctrl.sv` and 10 in `cmt.sv`, which synthesized to 37,110 cells,
+229 more, with the same 6,428 registers. Commit `18848f5` applies the same
+change to the RTL itself, for the reason given in its message (interface
+3.1.1, review finding ECO-01, and the interrupt run that fails on the
+release 1.0 RTL).
 
 Flat timing across a hierarchy does not apply: the block is one flat level,
 so its own timing is the whole of it.
@@ -207,11 +224,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -k -j 4 --output-sync=target ci
 
-It runs four sign-off commands side by side:
+It runs two sign-off commands side by side:
 `signoff run signoff/cmt.toml --only lock,design,bench,coverage` and
-`signoff run signoff/cmt.toml --only mutants` on release 1.0, and the same
-two on `signoff/cmt_eco.toml`, the patched RTL and bench of release 1.1 in
-a copy that `eco/interrupt_window.patch` makes. The mutants build a bench of
+`signoff run signoff/cmt.toml --only mutants`. The mutants build a bench of
 their own, and in one command they would wait for the first bench to pass.
 Beside these run synthesis, the equivalence check of the synthesized netlist
 against the RTL, the floorplan and placement stages (which fail on an
@@ -229,12 +244,8 @@ Other targets:
 | `make synth` | technology set-up and synthesis into `build/cmt/synth` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
-| `make eco-final` | release 1.1: checks the release 1.0 DEF against its recorded checksum, applies the patch to a copy, synthesizes it, patches the routed netlist, places, routes and repairs the new logic, into `build/cmt-1.1/final` |
-| `make eco-bench` | sign-off's bench, coverage and mutant checks on the patched copy |
-| `make eco-checks` | the project's own checks on the layout of release 1.1, both equivalence checks of the patched RTL, and the netlist patch's bad case |
-| `make eco-frozen` | writes `signoff/cmt_eco.frozen.toml`, the frozen table with the gates that the patch removes; the ECO's final views fail while the committed table differs |
-| `make views` | hand-off views of release 1.1 into `build/cmt-1.1/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
-| `make signoff` | both releases from a clean checkout to GDS, the sign-off command on each configuration side by side, and the project's own checks on both layouts |
+| `make views` | hand-off views of the final block into `build/cmt/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
+| `make signoff` | the block from a clean checkout to GDS, the sign-off command, the project's own checks and the path report |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
 | `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
 | `make layer-rc` | derives the layer RC table `flow/layer_rc.tcl` from the routed block |
@@ -243,18 +254,17 @@ Other targets:
 | `make ir-feed40` | the drop analysis with the parent's feed points at 40 um per net |
 | `make datasheet-tables DATASHEET_RUN=NAME` | the datasheet's layer RC and stage margin tables from the two correlation checks' logs |
 | `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
-| `make signoff SIGNOFF_ARGS=--record` | the whole run, writing the figures of both configurations to `runs/signoff.csv` |
+| `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
 
 A release takes two runs in one clean clone. `make -k signoff
 SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, which is committed, and
-`signoff run signoff/cmt_eco.toml --release --out build/signoff-release`
-then holds release 1.1 to the release bars and to that file, with nothing
+`signoff run signoff/cmt.toml --release --out build/signoff-release`
+then holds the block to the release bars and to that file, with nothing
 open.
 
-Every stage saves its database in `build/cmt/STAGE` (release 1.0) or
-`build/cmt-1.1/STAGE` (release 1.1) and is redone only when the content of
-its inputs changes. `build/` may be a link to a folder under `/var/cache`.
+Every stage saves its database in `build/cmt/STAGE` and is redone only when
+the content of its inputs changes. `build/` may be a link to a folder under `/var/cache`.
 
 ## Documents
 
