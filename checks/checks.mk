@@ -14,7 +14,7 @@ CASES         = tests/cases
 
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/cmt.def
 PLACED_DEF    ?= $(BUILD)/place/cmt.def
-CHAINS_FILE   ?= $(BUILD)/place/chains.txt
+CHAINS_FILE   ?= $(BUILD)/cts/chains.txt
 SYNTH_SLACKS  ?= $(BUILD)/synth/endpoint_slack.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/cmt.v
 PLACE_DB      ?= $(BUILD)/place/cmt.odb

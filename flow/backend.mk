@@ -13,7 +13,7 @@ ROUTE_THREADS = 8
 include tools/layout_options.mk
 LAYER_MAP     = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl flow/layer_rc.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
+BACKEND_INPUTS = flow/backend.tcl flow/margins.tcl flow/hold_census.tcl flow/layer_rc.tcl constraints/func.sdc $(TECH)/tech.tcl /opt/signoff/sdc.tcl
 
 SOURCES     = signoff/cmt.sources.toml
 FINAL_FILES = $(FINAL_DIR)/cmt.def $(FINAL_DIR)/cmt.v $(FINAL_DIR)/cmt.gds $(FINAL_DIR)/sources.pass
@@ -36,10 +36,12 @@ endef
 # ------------------------------------------------------------------------------
 
 $(STAMPS)/cts.sum: FORCE | $(PLACE_DIR)/cmt.odb
-	$(call stamp,cts,flow/cts.tcl $(BACKEND_INPUTS) $(PLACE_DIR)/cmt.odb,$(TOOL_VERSIONS) $(LAYOUT_ENV) $(CTS_ARGS))
+	$(call stamp,cts,flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(BACKEND_INPUTS) $(PLACE_DIR)/cmt.odb \
+	    $(PLACE_DIR)/chains.txt,$(TOOL_VERSIONS) $(LAYOUT_ENV) $(CTS_ARGS))
 
-$(CTS_DIR)/cmt.odb: $(STAMPS)/cts.sum
-	$(call backend_run,flow/cts.tcl,$(CTS_DIR),$(PLACE_DIR)/cmt.odb)
+# The chains are ordered again by clock leaf once the tree stands
+$(CTS_DIR)/cmt.odb $(CTS_DIR)/chains.txt &: $(STAMPS)/cts.sum
+	$(call backend_run,flow/cts.tcl,$(CTS_DIR),$(PLACE_DIR)/cmt.odb,CHAINS_IN=$(CURDIR)/$(PLACE_DIR)/chains.txt)
 
 cts: $(CTS_DIR)/cmt.odb
 

@@ -6,6 +6,7 @@ set result $::env(RESULT_DIR)
 set stage_start [clock seconds]
 source $::env(TECH_DIR)/tech.tcl
 source $::env(FLOW_DIR)/margins.tcl
+source $::env(FLOW_DIR)/hold_census.tcl
 set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------

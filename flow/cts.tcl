@@ -122,60 +122,143 @@ proc sink_distance {net x y} {
   return $best
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# net above the nearest leaf buffer. It then sits as deep in the tree as the
-# flops, and no leaf net is stretched out to the macro.
-set sram_clocks {}
-foreach entry $sram_pins {
-  lassign $entry clock iterm
-  dict lappend sram_clocks [[$iterm getInst] getName] $entry
+# Nets from NET up to the root buffer's output, through buffers alone. The
+# port's own net is left out, since a load there delays the whole tree.
+proc ancestors {net} {
+  set nets {}
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $nets
+    }
+    lappend nets $net
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
-set clock_gap [expr {round(1.0 * $dbu)}]
-dict for {name entries} $sram_clocks {
-  lassign [lindex $entries 0] clock iterm
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# Late clock arrival where a net starts, in ps; 0 at the clock port
+proc net_arrival {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+}
 
-  set leaf ""
-  set leaf_distance 0
-  foreach net [leaf_nets [dict get $clock_roots $clock]] {
-    set distance [sink_distance $net $pin_x $pin_y]
-    if {$distance ne "" && ($leaf eq "" || $distance < $leaf_distance)} {
-      set leaf $net
-      set leaf_distance $distance
+# Flops and latches only, the SRAMs left out
+proc mean_register_arrival {clock} {
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [[$inst getMaster] getName]
     }
   }
-  if {$leaf eq ""} {
-    error "no leaf net of $clock near $name"
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
   }
-  set leaf_driver [driver_of $leaf]
-  set parent [[$leaf_driver findITerm A] getNet]
+  return [expr {$total / $count}]
+}
 
-  set master [$leaf_driver getMaster]
-  set buffer [odb::dbInst_create $block $master "sram_clock_[llength [$block getInsts]]"]
-  set macro_box [$inst getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $clock_gap - [$master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $clock_gap}]
-  }
-  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The SRAM inputs need about 50 ps of hold at every corner, which the tree
+# gives when the SRAM clocks lead the registers. The SRAMs get a branch of
+# their own from the root buffer's output, two buffer stages deep against
+# the registers' four or five: a trunk buffer for each SRAM group and one
+# buffer beside each macro's clock pins. Loads on the root net delay every
+# branch alike, so the registers' skew is unchanged (specification,
+# section 14).
+set kit(SRAM_TRUNK_BUFFER) [lindex $kit(CLOCK_BUFFERS) 3]
+set kit(SRAM_CLOCK_BUFFER) [lindex $kit(CLOCK_BUFFERS) 2]
+set clock_gap [expr {round(1.0 * $dbu)}]
+
+proc place_clock_buffer {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $::block $master $name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 1] connect $net
+  return $buffer
+}
+
+# SRAM groups by their unit, each with its centre
+set groups {}
+foreach entry $sram_pins {
+  lassign $entry clock iterm
+  set inst [$iterm getInst]
+  regexp {^(u_[a-z_]+)} [$inst getName] -> unit
+  dict set groups "$clock $unit" "[$inst getName]/[[$iterm getMTerm] getName]" $entry
+}
+
+dict for {key members} $groups {
+  lassign $key clock unit
+  set root_net [lindex [ancestors [lindex [leaf_nets [dict get $clock_roots $clock]] 0]] end]
+  set sum_x 0
+  set sum_y 0
+  set macros {}
+  dict for {name entry} $members {
+    set inst [[lindex $entry 1] getInst]
+    if {$inst ni $macros} {
+      lappend macros $inst
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
   }
-  puts [format "CTS: %s on %s from %s, nearest leaf sink %.1f um" $name [$buffer getName] \
-    [$parent getName] [expr {$leaf_distance / double($dbu)}]]
+  set trunk [place_clock_buffer sram_trunk_${unit} $kit(SRAM_TRUNK_BUFFER) \
+    [expr {$sum_x / [llength $macros]}] [expr {$sum_y / [llength $macros]}]]
+  [$trunk findITerm A] connect $root_net
+  set trunk_net [output_net $trunk]
+
+  foreach inst $macros {
+    set pins {}
+    dict for {name entry} $members {
+      if {[[lindex $entry 1] getInst] eq $inst} {
+        lappend pins [lindex $entry 1]
+      }
+    }
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$inst getBBox]
+    set master [[ord::get_db] findMaster $kit(SRAM_CLOCK_BUFFER)]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set x [expr {[$macro_box xMin] - $clock_gap - [$master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $clock_gap}]
+    }
+    set buffer [place_clock_buffer "sram_clock_[llength [$block getInsts]]" $kit(SRAM_CLOCK_BUFFER) \
+      $x [expr {$pin_y - [$master getHeight] / 2}]]
+    [$buffer findITerm A] connect $trunk_net
+    foreach pin $pins {
+      $pin connect [output_net $buffer]
+    }
+    puts "CTS: [$inst getName] on [$buffer getName] from [$trunk getName] on [$root_net getName]"
+  }
 }
 global_connect
 detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
+scan_restitch_by_leaf $::env(CHAINS_IN) $result/chains.txt
 
 # ------------------------------------------------------------------------------
 #  Constraints behind the tree
@@ -235,6 +318,15 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 stage_report cts
 stage_paths cts
+hold_census cts
+set mean [mean_register_arrival clk_core]
+foreach entry $sram_pins {
+  set iterm [lindex $entry 1]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "CTS: %s clock at %.1f ps, %.1f ps ahead of the registers' mean %.1f ps" \
+    [get_full_name $pin] $arrival [expr {$mean - $arrival}] $mean]
+}
 report_design_area
 
 write_db $result/cmt.odb

@@ -33,6 +33,7 @@ check_placement
 estimate_parasitics -global_routing
 stage_report repaired
 stage_paths global_route
+hold_census global_route
 write_db $result/global_route.odb
 
 # A global route that misses timing by more than the gate is mended here,
