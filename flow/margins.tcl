@@ -2,26 +2,43 @@
 #  margins.tcl                     setup and hold margins by stage
 # ==============================================================================
 
-# Slack in ps that each repair aims past zero. Hold is judged at the fast
-# corner, where extraction changes little. Synthesis and placement repair no
-# hold, so they have no hold margin. Hold keeps about 6 ps more than the
-# block itself needs, because a parent's flat timing can read hold inside a
-# block 4 to 6 ps worse than the block alone.
+# Setup margins in ps by the rule of specification 10.2, from run record
+# release-1.0: the worst loss of slack between the stage and extraction,
+# over the endpoints left with less than 150 ps after extraction for
+# synthesis, placement and the clock tree, and over all endpoints for
+# global routing. Each stage repairs to its margin plus the release's setup
+# target, so that the target holds after extraction. The ECO stage repairs
+# only what extraction still misses.
+#
+# Hold is judged at the fast corner, where extraction changes little, and
+# keeps about 3 ps more than the parent's allowance of 6 ps. Synthesis and
+# placement repair no hold.
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
-  synthesis     407       -
-  place         224       -
-  cts           145      14
-  global_route   27      11
-  eco             5       9
+  synthesis     221       -
+  place         201       -
+  cts            62      12
+  global_route   26       9
+  eco             5       8
 } {
   set stage_margin($stage,setup) $setup
   set stage_margin($stage,hold)  $hold
 }
 
-proc setup_margin {stage} {
+set setup_target 30
+
+# The margin itself, which the stage margin correlation holds endpoints to
+proc correlation_margin {stage} {
   return $::stage_margin($stage,setup)
+}
+
+# What each stage's repair aims at
+proc setup_margin {stage} {
+  if {$stage eq "eco"} {
+    return $::stage_margin(eco,setup)
+  }
+  return [expr {$::stage_margin($stage,setup) + $::setup_target}]
 }
 
 proc hold_margin {stage} {
