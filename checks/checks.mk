@@ -74,7 +74,7 @@ define expect_fail
 endef
 
 CHECKS     = check-scan-shift check-reset-x check-slvt check-utilization check-clock-skew \
-             check-rc-correlation check-margin-correlation
+             check-rc-correlation check-margin-correlation check-pins
 BAD_CHECKS = $(addsuffix -bad,$(CHECKS))
 
 .PHONY: checks checks-bad layer-rc check-clock-skew-cts $(CHECKS) $(BAD_CHECKS)
@@ -203,6 +203,26 @@ check-margin-correlation-bad:
 	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet the .* margin)
 
 # ------------------------------------------------------------------------------
+#  Outline and pins
+# ------------------------------------------------------------------------------
+
+# The outline and every pin (shape, layer, place and order) must equal the
+# table written from release 1.1's final DEF by checks/pin_table.py
+PIN_CHECK = $(PYTHON) checks/pin_table.py
+
+check-pins:
+	$(call run_check,pins,$(PIN_CHECK) $(LAYOUT_DEF) --against $(PIN_TABLE))
+
+# The same layout with one north pin moved 54 nm east
+check-pins-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"(- rn_ckpt_valid .*?PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), \
+	    text, count=1, flags=re.S), end="")' $(LAYOUT_DEF) > $(CHECKS_BUILD)/pins_moved.def
+	! cmp -s $(LAYOUT_DEF) $(CHECKS_BUILD)/pins_moved.def
+	$(call expect_fail,pins_bad,$(PIN_CHECK) $(CHECKS_BUILD)/pins_moved.def --against $(PIN_TABLE),rows of the outline and pins differ)
+
+# ------------------------------------------------------------------------------
 #  Worst paths and hold buffers
 # ------------------------------------------------------------------------------
 
@@ -224,7 +244,10 @@ define path_session
 	    $(LAYOUT_CHECK) checks/paths.tcl)
 endef
 
-.PHONY: path-report path-report-bad
+.PHONY: path-report path-report-bad path-report-limits-bad
+
+# Targets of release 1.2 for the hold-buffer census (specification, 14.3)
+HOLD_LIMITS = {flop -> SRAM input} 540 {flop -> scan input} 690 {input port -> flop D} 3532 all 4800
 
 # Setup at SS extracts the layout, hold at FF reads that extraction
 path-report:
@@ -233,7 +256,12 @@ path-report:
 	$(call path_session,func,SS,setup,$(FINAL_SPEF))
 	$(call path_session,func,FF,hold,$(PATHS_SPEF))
 	$(call path_session,shift,FF,hold,$(PATHS_SPEF))
-	tclsh checks/paths_report.tcl $(PATHS_REPORT) $(PATHS_DIR) func func shift
+	HOLD_LIMITS='$(HOLD_LIMITS)' tclsh checks/paths_report.tcl $(PATHS_REPORT) $(PATHS_DIR) func func shift
+
+# The same census held to a target of ten buffers on scan hops
+path-report-limits-bad:
+	$(call expect_fail,paths_limits_bad,HOLD_LIMITS='{flop -> scan input} 10' tclsh checks/paths_report.tcl \
+	    $(CHECKS_BUILD)/paths_limits_bad.txt $(PATHS_DIR) func func shift,hold-buffer counts above their target)
 
 # A missing layout must stop the report
 path-report-bad:

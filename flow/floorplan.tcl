@@ -340,6 +340,45 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
+# Release 1.2 keeps the pins of release 1.1 exactly, as the parent placed
+# them: each signal pin takes the shape and place of the committed table
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $path]
+  set placed 0
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || ![regexp {^(\d+),([^,]+),[A-Z]+,SIGNAL,(\w+),\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \),PLACED \( (-?\d+) (-?\d+) \) N$} \
+           $line -> index name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $channel
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pin table: $placed pins placed of $signals signal ports"
+  }
+  puts "Pins: $placed placed from $path"
+}
+place_pins_from_table $::env(PIN_TABLE)
+
 # ------------------------------------------------------------------------------
 #  Taps
 # ------------------------------------------------------------------------------

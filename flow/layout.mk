@@ -7,6 +7,9 @@ DRAW_TOOL      = openroad
 PYTHON        ?= python3
 
 FLOORPLAN_DIR  = $(BUILD)/floorplan
+
+# Outline and pins of release 1.1, which later releases keep
+PIN_TABLE      = doc/pins_1.1.csv
 PLACE_DIR      = $(BUILD)/place
 
 # ------------------------------------------------------------------------------
@@ -33,7 +36,7 @@ endef
 
 PLACED_DEF     = $(PLACE_DIR)/cmt.def
 PLACED_NETLIST = $(PLACE_DIR)/cmt.v
-CI_CHECKS     += check-floorplan check-floorplan-bad
+CI_CHECKS     += check-floorplan check-floorplan-bad check-pins check-pins-bad
 
 .PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad
 
@@ -42,13 +45,13 @@ CI_CHECKS     += check-floorplan check-floorplan-bad
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/layer_rc.tcl $(NETLIST) constraints/func.sdc \
-                   $(TECH)/tech.tcl
+                   $(TECH)/tech.tcl $(PIN_TABLE)
 
 $(STAMPS)/floorplan.sum: FORCE | $(NETLIST)
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(LAYOUT_ENV))
 
 $(FLOORPLAN_DIR)/cmt.odb $(FLOORPLAN_DIR)/cmt.def &: $(STAMPS)/floorplan.sum
-	$(call layout_run,flow/floorplan.tcl,$(FLOORPLAN_DIR),NETLIST=$(CURDIR)/$(NETLIST))
+	$(call layout_run,flow/floorplan.tcl,$(FLOORPLAN_DIR),NETLIST=$(CURDIR)/$(NETLIST) PIN_TABLE=$(CURDIR)/$(PIN_TABLE))
 
 floorplan: $(FLOORPLAN_DIR)/cmt.odb
 
