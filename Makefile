@@ -143,7 +143,7 @@ ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
 # The whole run, then the project's own checks and the path report, which
 # run even where the command fails (make -k), since each miss is listed on
 # its own.
-signoff: signoff-run checks path-report
+signoff: signoff-run checks path-report path-report-limits-bad
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from a whole run
 signoff-run: $(NETLIST) $(FINAL_FILES)

@@ -247,3 +247,27 @@ if {$untimed > 0} {
   puts "note: $untimed hold buffers lie on no timed path in any mode"
 }
 puts "report written to $out_file"
+
+# ------------------------------------------------------------------------------
+#  Targets of the census
+# ------------------------------------------------------------------------------
+
+# HOLD_LIMITS holds the most buffers allowed for a path served, and "all"
+if {[info exists ::env(HOLD_LIMITS)] && $::env(HOLD_LIMITS) ne ""} {
+  set over 0
+  foreach {kind limit} $::env(HOLD_LIMITS) {
+    if {$kind eq "all"} {
+      set total [llength $names]
+    } elseif {[info exists kind_count($kind)]} {
+      set total $kind_count($kind)
+    } else {
+      set total 0
+    }
+    set verdict [expr {$total <= $limit ? "PASS" : "FAIL"}]
+    puts [format "%s  %-28s %6d hold buffers, target at most %d" $verdict $kind $total $limit]
+    incr over [expr {$total > $limit}]
+  }
+  if {$over > 0} {
+    fail "$over hold-buffer counts above their target"
+  }
+}
