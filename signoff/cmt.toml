@@ -177,3 +177,36 @@ reason = "scan flops are swapped in and chains stitched after placement"
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY get the same zero-wait OKAY and NONSEQ and SEQ the same access, so the slave reads only bit 1 of HTRANS"
+
+# ------------------------------------------------------------------------------
+#  Targets of release 1.2 (specification, section 14.3)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 6300
+
+[[goal]]
+figure = "power_mw"
+max    = 63.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+# The parent's hold allowance (integration notes, section 3)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.006
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.006
