@@ -671,49 +671,45 @@ values and the comparison on that run are hand-off items.
 --------------------------
 
 Each stage from synthesis through global routing repairs setup to a margin
-held in the flow's settings. The target is that no endpoint that meets its
-margin at global routing fails setup after extraction. The margin of each
-stage is the worst loss of slack of any endpoint between that stage and
-extraction in the previous complete run, rounded up to a whole picosecond.
-Synthesis slack is taken as synthesis times its netlist, with ideal clocks
-and wires by fan-out. Placement is timed from its database with ideal
-clocks, the clock tree and global routing stages with the built tree, all
-with the flow's wire estimates, and extraction from the routed layout. The
-comparison on the signed-off run is a hand-off item.
+held in the flow's settings, plus the setup target of 30 ps (section 14.3).
+The target is that no endpoint that meets its margin at any of these
+stages fails setup after extraction. Synthesis slack is taken as synthesis
+times its netlist, with ideal clocks and wires by fan-out. Placement is
+timed from its database with ideal clocks, the clock tree and global
+routing stages with the built tree, all with the flow's wire estimates,
+and extraction is that of the routed layout before the ECO stage's
+repair, with the platform's via resistance.
 
-The margins are given in the table below, with the worst losses that they
-are taken from.
+The margin of global routing is the worst loss of slack of any endpoint
+between global routing and extraction in the previous complete run,
+rounded up to a whole picosecond. The margins of synthesis, placement and
+the clock tree are the worst losses of the endpoints that are left with
+less than 150 ps of slack after extraction, so near critical, in the same
+run. An endpoint that keeps more after extraction can lose more without
+coming near failure, and taking its loss made the margins grow with each
+run (run ``margins-1``). The rule has settled when the losses of a
+complete run, by the same rule, lie within 10% or 10 ps, whichever is
+larger, of the margins that the run used.
 
-============= ========= ============= =========================
-Stage         Margin ps Worst loss ps Run
-============= ========= ============= =========================
-synthesis     407       406.5         ``ir-base`` (``ef12baa``)
-placement     224       223.4         ``ir-base`` (``ef12baa``)
-clock tree    145       144.6         ``ir-base`` (``ef12baa``)
-global route  27        26.5          ``ir-base`` (``ef12baa``)
-============= ========= ============= =========================
+The margins are given in the table below, with the worst losses of the
+release 1.0 run that they are taken from, and the margins that release 1.0
+used.
 
-The largest losses fall on endpoints that keep hundreds of picoseconds of
-slack. From synthesis, the worst is the first stage of the AHB acknowledge
-synchronizer (406.5 ps, 952 ps left after extraction), and 48 bits of the
-fetch redirect PC register lose up to 301 ps (at least 475 ps left),
-because synthesis cuts the crossings and does not time the bound on
-``rst_core_n`` (section 9.3), which the layout stages time. From synthesis
-and placement, registers behind the input ports and the SRAM inputs lose
-the hold buffers that a minimum input delay of 0 and the SRAM hold times
-call for, and the clock gate enables lose the tree latency below the gate.
-Of the endpoints with less than 150 ps after
-extraction, none lost more than 208 ps from synthesis, 184 ps from
-placement, 141 ps from the clock tree or 19 ps from global routing.
+============= ========= ============= ======================= ============
+Stage         Margin ps Worst loss ps Endpoints of the rule   Release 1.0
+============= ========= ============= ======================= ============
+synthesis     221       220.8         552 under 150 ps        407
+placement     201       200.3         553 under 150 ps        224
+clock tree    62        61.8          553 under 150 ps        145
+global route  26        25.2          all 14,915              27
+============= ========= ============= ======================= ============
 
-With these margins the whole run ``full-4`` lost at most 427.5 ps from
-synthesis, 283.9 ps from placement, 169.1 ps from the clock tree and
-24.3 ps from global routing, with no escape (``runs/full-4.rst``), and the
-release run ``release-1.0`` lost 418.7, 229.5, 79.8 and 25.2 ps, with no
-escape (``runs/release-1.0.rst``). By the rule above the losses of
-``full-4`` are the margins of the next complete run, but the release kept
-those of ``ir-base``. The rule does not settle while the worst losses fall
-on endpoints that keep hundreds of picoseconds.
+Over all endpoints release 1.0 lost 418.7, 229.5, 79.8 and 25.2 ps, on
+endpoints that kept hundreds of picoseconds: the first stage of the AHB
+acknowledge synchronizer and the fetch redirect PC from synthesis, whose
+crossings and the bound on ``rst_core_n`` (section 9.3) synthesis does not
+time, and registers behind the input ports and the SRAM inputs, which lose
+the hold buffers that come later.
 
 11 Verification and sign-off
 ============================
@@ -869,6 +865,10 @@ the first synthesis.
 13 Release 1.1
 ==============
 
+Release 1.1 was built as below at its own commit. From release 1.2 on the
+change stands in the RTL, and the ECO stages of section 13.2 are no longer
+part of the flow.
+
 13.1 Change
 -----------
 
@@ -974,3 +974,160 @@ holds the targets of section 13.3 as goals. ``make signoff`` runs it beside
 ``signoff/cmt.toml`` and runs the project's checks of section 11.2 on both
 layouts, the setup margin by stage aside, together with both equivalence
 checks of the patched RTL.
+
+14 Release 1.2
+==============
+
+Release 1.2 keeps the function, pins and outline of release 1.1 and
+recovers the area and power that release 1.0 spent on its clock schedule
+and margins. Its RTL is that of release 1.1, now in the sources
+themselves. This section gives where the area and power go, the change
+made for each class, the figure that a clock tree trial gave for it, and
+the targets.
+
+14.1 Area and power by class
+----------------------------
+
+The standard-cell area and power of release 1.1 (run ``release-1.1``) are
+given by class in the table below, from the sign-off power report at TT
+with the workload's activity and the cells' LEF sizes
+(``checks/area_classes.py``). Hold buffers are the repair's ``holdN``
+cells, and the clock tree counts the tree builder's buffers. Cell area
+leaves out decap, fill and taps, as the sign-off figure does.
+
+================== ====== ========= ======== =============================
+Class              Cells  Area um2  Power mW Cause
+================== ====== ========= ======== =============================
+logic              30,660 3,130.7   2.27     synthesis, with its margin
+registers          6,428  2,343.4   6.33     scan flops, 468 um2 for scan
+hold buffers       7,639  632.4     2.38     clock schedule and margins
+repair buffers     2,561  211.4     1.08     setup and electrical repair
+port buffers       1,893  141.5     0.91     a buffer at every port
+clock tree         270    65.8      2.37     four or five stages
+clock gates        41     10.8      0.04
+SRAM clock buffers 8      1.4       0.16
+standard cells     49,500 6,537.4   15.53
+decap              46,333 10,076.4  0        decap and fill share the rows
+fill               50,884 1,236.6   0
+SRAMs (8)          8      7,348.0   30.18    by their views, typical only
+================== ====== ========= ======== =============================
+
+The sign-off figure of 63.71 mW also holds the SRAMs' power by the
+limits' abstract figures. The hold buffers take 15.6% of the instances and
+2.4 mW, because they switch with the data they delay. By the path report
+of release 1.0, 3,532 of them sit behind input ports (1,195 endpoints),
+2,674 at SRAM inputs, 1,372 on scan hops, 50 between input ports and scan
+inputs and 11 between flops.
+
+14.2 Changes and trial figures
+------------------------------
+
+Each change is judged by the hold census that the clock tree and global
+route stages write (``cts_census.txt``, ``global_route_census.txt``),
+which counts each hold buffer under the worst hold path through it, as the
+path report does. The trial figures below come from run ``trial-2``, the
+flow of this section to the final layout with the pins of release 1.1.
+
+**SRAM inputs.** The SRAM views ask for about 50 ps of hold on every input
+at every corner, while a flop's clock-to-output at FF is about 20 ps. With
+the SRAM clock pins at flop depth, each write-data, address and enable
+input took three or four hold buffers. The SRAM clock pins now hang on a
+branch of their own from the root buffer's output: a trunk buffer for each
+SRAM group (``BUFx16f``) and one buffer beside each macro's clock pins
+(``BUFx12f``), two stages against the registers' four or five. A load on
+the root net delays every branch alike, so the registers' skew does not
+change, while a load on a net further down, as release 1.0's own SRAM
+buffers were, delays only its branch. On the trial the SRAM clocks led the
+registers' mean arrival by 97 to 106 ps at SS by the tree stage's
+estimate, and the SRAM inputs needed no hold buffer. The lead follows from
+the depth of the register tree, so it is measured on each layout and held
+by the clock skew check (section 14.3). The lead costs the SRAM input
+setup at SS and gives the SRAM read paths the same time. On the trial the
+worst setup path at SS after extraction kept +117.5 ps.
+
+**Scan hops.** A hop between two flops on one leaf net sees only that
+net's wire skew, while a hop between leaves sees the difference of their
+insertion delays. Once the tree stands, each chain keeps its flops, its
+ports and its last flop, and is ordered leaf by leaf, the leaves in
+nearest order from the scan input and the flops in nearest order inside a
+leaf. The hops between leaves fell from 2,382 to 449, and the scan-hop
+buffers at global route from 1,505 (the same flow without the new order)
+to 220. The 16 chains keep their
+lengths (421 or 422 flops on ``clk_core``).
+
+**Input ports.** With a minimum input delay of 0, data leaves the port at
+the registers' mean clock arrival. A capture flop clocked at the mean
+needs its hold time (about 7 ps at FF) and the hold uncertainty (8 ps)
+plus the stage's hold margin, less the port buffer (about 13 ps), so the
+need is about the margin again. Almost every input is captured behind one
+of 14 clock gates, whose registers the tree clocks 2 to 15 ps after the
+mean. With release 1.0's margins of 14, 11 and 9 ps the repair gave each
+endpoint about three buffers of 10 to 12 ps at FF. The margins and the
+registers' position are the causes. The hold margins now keep about 3 ps
+over the parent's allowance of 6 ps (12, 9 and 8 ps at the clock tree,
+global route and ECO stages). Clocking the capture gates earlier was tried
+on the trial's tree: the nearest net up the tree that leads by 15 to 35 ps
+is the root buffer's output, and twelve gates moved there delayed the
+whole tree and broke hold (run record, section 2). The capture registers
+therefore stay on the tree as built, and the port buffers are a need of
+the locked minimum input delay. On the trial 3,368 buffers served 1,197
+input-port endpoints at global route, against 3,122 at the old margins and
+tree.
+
+**Stage margins.** Synthesis repaired setup to 407 ps, because the rule
+took the worst loss of any endpoint, which falls on endpoints that keep
+hundreds of picoseconds. The rule is restated in section 10.2, which gives
+221, 201, 62 and 26 ps, and each stage repairs to its margin plus the
+setup target of 30 ps. Synthesis then gave 36,771 cells against 36,881
+(37,110 for release 1.1's patched netlist), and the trial's final logic
+area was 3,070.5 um2 against 3,130.7.
+
+**Decap.** The layout is filled with decap before detailed routing and
+with metal-free fill after it, as release 1.0 was, and the area census
+counts the decap cells. The trial had 48,995.
+
+The trial's final layout had the class figures in the table below, from
+its DEF, against release 1.1.
+
+================== ========== ========= ============ ===========
+Class              Cells, 1.1 Area, 1.1 Cells, trial Area, trial
+================== ========== ========= ============ ===========
+logic              30,660     3,130.7   30,158       3,070.5
+registers          6,428      2,343.4   6,428        2,343.3
+hold buffers       7,639      632.4     3,725        339.5
+repair buffers     2,561      211.4     2,697        209.3
+port buffers       1,893      141.5     1,888        141.6
+clock tree         270        65.8      260          57.7
+clock gates        41         10.8      41           10.8
+SRAM clock buffers 8          1.4       10           2.7
+standard cells     49,500     6,537.4   45,207       6,175.4
+================== ========== ========= ============ ===========
+
+Areas are in um2.
+
+14.3 Targets
+------------
+
+The targets of release 1.2 are given in the table below. Each is a goal
+of the sign-off configuration where sign-off gives the figure, and else a
+project check that fails past it. Every locked limit and goal still holds.
+
+=================================== ======================= ==================================
+Figure                              Release 1.2             Where it is judged
+=================================== ======================= ==================================
+hold buffers at SRAM inputs         at most 540             path report census
+hold buffers on scan hops           at most 690             path report census
+hold buffers behind input ports     at most 3,532           path report census
+hold buffers, all                   at most 4,800           path report census
+cell area                           at most 6,300 um2       goal on ``cell_area_um2``
+power at TT, workload activity      at most 63.0 mW         goal on ``power_mw``
+setup slack at SS in func           at least +30 ps         goal on ``setup_slack_func_SS_ns``
+hold slack at FF and SS, both modes at least +6 ps          goals on the four hold figures
+outline, pins and pin order         equal to release 1.1    pin table check
+SRAM clock lead at SS               100 ps, within 20 ps    clock skew check
+stage margin correlation            0 escapes, rule settled margin correlation check
+layer RC, with via resistance       within 5% per layer     layer RC check
+=================================== ======================= ==================================
+
+The pin table (``doc/pins_1.1.csv``) is generated from the final DEF of
+release 1.1 by ``checks/pin_table.py`` and committed with its generator.
