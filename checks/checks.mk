@@ -75,7 +75,7 @@ endef
 
 CHECKS     = check-scan-shift check-reset-x check-slvt check-utilization check-clock-skew \
              check-rc-correlation check-margin-correlation check-pins
-BAD_CHECKS = $(addsuffix -bad,$(CHECKS))
+BAD_CHECKS = $(addsuffix -bad,$(CHECKS)) check-margin-settled-bad
 
 .PHONY: checks checks-bad layer-rc check-clock-skew-cts $(CHECKS) $(BAD_CHECKS)
 
@@ -200,7 +200,13 @@ check-margin-correlation:
 # One endpoint over the margin at global routing fails by 5 ps after extraction
 check-margin-correlation-bad:
 	$(call expect_fail,margin_correlation_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
-	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet the .* margin)
+	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet their stage.s margin fail)
+
+# An endpoint loses 100 ps from global routing, far past the 26 ps margin,
+# and keeps its slack: no escape, but the margin is not settled
+check-margin-settled-bad:
+	$(call expect_fail,margin_settled_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
+	    $(CASES)/margin_loose_extracted.txt global_route=$(CASES)/margin_loose_grt.txt,global_route lie outside the tolerance)
 
 # ------------------------------------------------------------------------------
 #  Outline and pins

@@ -3,8 +3,7 @@
 # ==============================================================================
 
 # tclsh checks/margin_correlation.tcl MARGINS EXTRACTED STAGE=SLACKS ...
-# MARGINS is the flow's margin file, with [setup_margin STAGE] in ps. The
-# target binds the last stage, global routing.
+# MARGINS is the flow's margin file, with [correlation_margin STAGE] in ps.
 
 lassign $argv margin_file extracted_file
 set stages [lrange $argv 2 end]
@@ -48,17 +47,29 @@ set extracted [read_slacks $extracted_file]
 #  Each stage: loss of slack to extraction, and escapes past its margin
 # ------------------------------------------------------------------------------
 
-puts [format "%-13s %9s %9s %10s %11s %8s  %s" stage endpoints unmatched "margin ps" "worst loss" escapes \
-        "endpoint of the worst loss"]
+# The rule of specification 10.2: global routing takes the worst loss of any
+# endpoint, the earlier stages that of the endpoints left with less than
+# NEAR_PS after extraction. The rule has settled when each stage's loss by
+# it lies within the tolerance of the margin the run used.
+set near_ps 150.0
+proc tolerance {margin} {
+  return [expr {max(10.0, 0.1 * $margin)}]
+}
+
+puts [format "%-13s %9s %9s %10s %11s %11s %8s %8s  %s" stage endpoints unmatched "margin ps" "worst loss" \
+        "rule loss" settled escapes "endpoint of the worst loss"]
 set figures {}
+set all_escapes {}
+set unsettled {}
 foreach item $stages {
   lassign [split $item =] stage path
-  if {[catch {setup_margin $stage} margin] || ![string is double -strict $margin]} {
+  if {[catch {correlation_margin $stage} margin] || ![string is double -strict $margin]} {
     fail "cannot run: $margin_file gives no setup margin for $stage"
   }
   set slacks [read_slacks $path]
   set worst -1e9
   set worst_endpoint "-"
+  set rule_loss -1e9
   set unmatched 0
   set escapes {}
   dict for {endpoint slack} $slacks {
@@ -67,9 +78,13 @@ foreach item $stages {
       continue
     }
     set final [dict get $extracted $endpoint]
-    if {$slack - $final > $worst} {
-      set worst [expr {$slack - $final}]
+    set loss [expr {$slack - $final}]
+    if {$loss > $worst} {
+      set worst $loss
       set worst_endpoint $endpoint
+    }
+    if {($stage eq "global_route" || $final < $near_ps) && $loss > $rule_loss} {
+      set rule_loss $loss
     }
     if {$slack >= $margin && $final < 0} {
       lappend escapes [list $endpoint $slack $final]
@@ -78,24 +93,40 @@ foreach item $stages {
   if {$unmatched == [dict size $slacks]} {
     fail "cannot run: no endpoint of stage $stage is in $extracted_file"
   }
-  puts [format "%-13s %9d %9d %10.1f %8.1f ps %8d  %s" $stage [dict size $slacks] $unmatched $margin \
-          $worst [llength $escapes] $worst_endpoint]
+  if {$rule_loss < -1e8} {
+    fail "cannot run: no endpoint of stage $stage is left under $near_ps ps after extraction"
+  }
+  set settled [expr {abs($rule_loss - $margin) <= [tolerance $margin] ? "yes" : "no"}]
+  if {$settled eq "no"} {
+    lappend unsettled $stage
+  }
+  puts [format "%-13s %9d %9d %10.1f %8.1f ps %8.1f ps %8s %8d  %s" $stage [dict size $slacks] $unmatched \
+          $margin $worst $rule_loss $settled [llength $escapes] $worst_endpoint]
   foreach escape [lrange [lsort -real -index 2 $escapes] 0 9] {
     puts [format "  escape %-56s %8.1f ps at %s, %8.1f ps extracted" [lindex $escape 0] \
             [lindex $escape 1] $stage [lindex $escape 2]]
   }
   lappend figures [format "FIGURE margin_loss_%s_ps %.1f" $stage $worst]
+  lappend figures [format "FIGURE margin_rule_loss_%s_ps %.1f" $stage $rule_loss]
+  lappend all_escapes {*}$escapes
 }
 
 # ------------------------------------------------------------------------------
-#  Target at the last stage
+#  Targets
 # ------------------------------------------------------------------------------
 
 foreach figure $figures {
   puts $figure
 }
-puts "FIGURE margin_escapes [llength $escapes]"
-if {[llength $escapes] > 0} {
-  fail "[llength $escapes] endpoints that meet the $margin ps margin at $stage fail setup after extraction"
+puts "FIGURE margin_escapes [llength $all_escapes]"
+set failures {}
+if {[llength $all_escapes] > 0} {
+  lappend failures "[llength $all_escapes] endpoints that meet their stage's margin fail setup after extraction"
 }
-puts "PASS  every endpoint that meets the $margin ps margin at $stage meets setup after extraction"
+if {[llength $unsettled] > 0} {
+  lappend failures "the rule's losses of [join $unsettled {, }] lie outside the tolerance of their margins"
+}
+if {[llength $failures] > 0} {
+  fail [join $failures "; "]
+}
+puts "PASS  no endpoint that meets its stage's margin fails setup after extraction, and the margins are settled"
