@@ -20,6 +20,8 @@ SYNTH_NETLIST ?= $(BUILD)/synth/cmt.v
 PLACE_DB      ?= $(BUILD)/place/cmt.odb
 CTS_DB        ?= $(BUILD)/cts/cmt.odb
 GRT_DB        ?= $(BUILD)/route/global_route.odb
+FINISH_DEF    ?= $(BUILD)/finish/cmt.def
+FINISH_SPEF   ?=
 ROUTED_DEF    ?= $(BUILD)/final/cmt.def
 FINAL_SPEF    ?=
 LAYOUT_DEF    ?= $(firstword $(wildcard $(ROUTED_DEF)) $(PLACED_DEF))
@@ -41,6 +43,12 @@ RC_MIN_SHARE_PCT     = 1
 
 # No target binds the whole tree, so skew is held to a tenth of each period
 SKEW_LIMIT_PCT       = 10
+
+# SRAM clocks arrive early by the lead, against the mean of the register
+# clock pins of their clock, so the tree meets the hold of the SRAM inputs
+# instead of hold buffers (specification, section 14)
+SRAM_LEAD_PS           = 100
+SRAM_LEAD_TOLERANCE_PS = 20
 
 # ------------------------------------------------------------------------------
 #  Runs
@@ -75,7 +83,7 @@ endef
 
 CHECKS     = check-scan-shift check-reset-x check-slvt check-utilization check-clock-skew \
              check-rc-correlation check-margin-correlation check-pins
-BAD_CHECKS = $(addsuffix -bad,$(CHECKS)) check-margin-settled-bad
+BAD_CHECKS = $(addsuffix -bad,$(CHECKS)) check-margin-settled-bad check-clock-skew-sram-bad
 
 .PHONY: checks checks-bad layer-rc check-clock-skew-cts $(CHECKS) $(BAD_CHECKS)
 
@@ -138,7 +146,10 @@ check-utilization-bad:
 #  Clock skew and insertion delay
 # ------------------------------------------------------------------------------
 
-SKEW_ENV = SDC_FILE=constraints/func.sdc RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT)
+# $(call skew_env,LEAD)
+skew_env = SDC_FILE=constraints/func.sdc RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT) \
+           SRAM_LEAD_PS=$(1) SRAM_LEAD_TOLERANCE_PS=$(SRAM_LEAD_TOLERANCE_PS)
+SKEW_ENV = $(call skew_env,$(SRAM_LEAD_PS))
 
 check-clock-skew:
 	$(call run_check,clock_skew,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(SKEW_ENV) \
@@ -151,7 +162,14 @@ check-clock-skew-cts:
 # The second flop's clock passes twelve more buffers than the first's
 check-clock-skew-bad:
 	$(call expect_fail,clock_skew_bad,DEF_FILE=$(CASES)/small_block.def SDC_FILE=$(CASES)/small_block.sdc \
-	    RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT) $(LAYOUT_CHECK) checks/clock_skew.tcl,clk_core skew .* above)
+	    RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT) SRAM_LEAD_PS=$(SRAM_LEAD_PS) \
+	    SRAM_LEAD_TOLERANCE_PS=$(SRAM_LEAD_TOLERANCE_PS) $(LAYOUT_CHECK) checks/clock_skew.tcl,clk_core skew .* above)
+
+# The routed block held to no SRAM lead, as if its SRAMs were clocked with
+# the registers
+check-clock-skew-sram-bad:
+	$(call expect_fail,clock_skew_sram_bad,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(call skew_env,0) \
+	    $(LAYOUT_CHECK) checks/clock_skew.tcl,SRAM lead outside 0.0)
 
 # ------------------------------------------------------------------------------
 #  Layer RC correlation
@@ -168,7 +186,8 @@ layer-rc:
 	$(call run_check,layer_rc,DEF_FILE=$(ROUTED_DEF) MODE=derive TABLE_FILE=$(LAYER_RC) $(RC_ENV) \
 	    $(LAYOUT_CHECK) checks/rc_correlation.tcl)
 
-# One value of resistance and capacitance for every layer
+# One value of resistance and capacitance for every layer, one resistance for
+# every via
 check-rc-correlation-bad:
 	$(call expect_fail,rc_correlation_bad,DEF_FILE=$(ROUTED_DEF) MODE=compare TABLE_FILE=$(CASES)/layer_rc_uniform.tcl \
 	    $(RC_ENV) $(LAYOUT_CHECK) checks/rc_correlation.tcl,estimate off extraction)
@@ -183,7 +202,8 @@ MARGIN_FLOW  = $(LAYOUT_ENV) RESULT_DIR=$(CURDIR)/$(MARGIN_DIR)/flow $(FLOW_CHEC
 MARGIN_STAGES = synthesis place cts global_route
 
 # Slacks of each stage, as synthesis wrote them and under the flow's set-up,
-# then after a fresh extraction
+# then after a fresh extraction. The reference is the routed layout before
+# the ECO stage, since its repair can lift an endpoint that escaped.
 check-margin-correlation:
 	@rm -rf $(MARGIN_DIR)
 	$(call run_check,margin/synthesis,STAGE=synthesis SLACK_FILE=$(SYNTH_SLACKS) NETLIST=$(SYNTH_NETLIST) \
@@ -192,8 +212,8 @@ check-margin-correlation:
 	$(call run_check,margin/cts,STAGE=cts STAGE_DB=$(CURDIR)/$(CTS_DB) OUT_FILE=$(MARGIN_DIR)/cts.txt $(MARGIN_FLOW))
 	$(call run_check,margin/global_route,STAGE=global_route STAGE_DB=$(CURDIR)/$(GRT_DB) \
 	    OUT_FILE=$(MARGIN_DIR)/global_route.txt $(MARGIN_FLOW))
-	$(call run_check,margin/extracted,STAGE=extracted DEF_FILE=$(ROUTED_DEF) SDC_FILE=constraints/func.sdc \
-	    SPEF_FILE=$(FINAL_SPEF) OUT_FILE=$(MARGIN_DIR)/extracted.txt $(LAYOUT_CHECK) checks/margin_stage.tcl)
+	$(call run_check,margin/extracted,STAGE=extracted DEF_FILE=$(FINISH_DEF) SDC_FILE=constraints/func.sdc \
+	    SPEF_FILE=$(FINISH_SPEF) OUT_FILE=$(MARGIN_DIR)/extracted.txt $(LAYOUT_CHECK) checks/margin_stage.tcl)
 	$(call run_check,margin_correlation,tclsh checks/margin_correlation.tcl $(MARGINS) $(MARGIN_DIR)/extracted.txt \
 	    $(foreach stage,$(MARGIN_STAGES),$(stage)=$(MARGIN_DIR)/$(stage).txt))
 

@@ -12,8 +12,8 @@
 # STAGE place, cts or global_route reads that stage's database under the
 # flow's own set-up (FLOW_DIR/backend.tcl, which reads STAGE_DB), so the wires
 # are estimated as the flow estimated them. Clocks are ideal at placement.
-# STAGE extracted reads a routed DEF_FILE and extracts it afresh, or takes
-# SPEF_FILE.
+# STAGE extracted reads a routed DEF_FILE and extracts it afresh with the
+# platform's via resistance, or takes SPEF_FILE.
 
 source $::env(CHECKS_DIR)/layout.tcl
 check_env {STAGE OUT_FILE}
@@ -94,6 +94,7 @@ switch $::env(STAGE) {
     if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
       read_spef $::env(SPEF_FILE)
     } elseif {[routed [ord::get_db_block]]} {
+      set_via_resistance
       extract_for_timing extracted
     } else {
       check_fail "cannot run: $::env(DEF_FILE) is not routed and no SPEF_FILE is given"

@@ -2,7 +2,8 @@
 #  rc_correlation.tcl              layer RC table against extraction
 # ==============================================================================
 
-# MODE compare holds the estimate of TABLE_FILE to extraction, layer by layer.
+# MODE compare holds the estimate of TABLE_FILE to extraction, layer by layer
+# and cut by cut.
 # MODE derive writes TABLE_FILE from the extraction of this layout.
 
 source $::env(CHECKS_DIR)/layout.tcl
@@ -17,6 +18,9 @@ if {![routed $block]} {
 #  Extraction, one resistor for each wire shape
 # ------------------------------------------------------------------------------
 
+# Both modes extract with the platform's via resistance, as sign-off does, so
+# the via values that derive writes are the ones that compare holds it to
+set_via_resistance
 extract_parasitics -ext_model_file [rcx_rules] -max_res 0 -no_merge_via_res
 
 # Capacitance of a segment includes its coupling, grounded as timing takes it
@@ -110,7 +114,8 @@ if {$::env(MODE) eq "derive"} {
   puts $stream ""
   puts $stream "# Extraction of $::env(DEF_FILE), $nets nets, in kohm and fF per um. The"
   puts $stream "# capacitance gives each layer's extracted total, and the resistance its"
-  puts $stream "# RC delay with that capacitance."
+  puts $stream "# RC delay with that capacitance. The vias are the mean extracted"
+  puts $stream "# resistance per via, with the platform's resistance on every cut."
   foreach name $layers {
     lassign [fit $name] r c
     puts $stream [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e" $name $r $c]
@@ -143,6 +148,8 @@ set stream [open $::env(TABLE_FILE)]
 foreach line [split [read $stream] \n] {
   if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> name r c]} {
     set table($name) [list [expr {$r * 1000.0}] $c]
+  } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name r]} {
+    set via_table($name) [expr {$r * 1000.0}]
   }
 }
 close $stream
@@ -170,8 +177,30 @@ foreach name $judged {
   }
 }
 puts "layers under $::env(MIN_SHARE_PCT)% of the wire are not judged"
+
+# ------------------------------------------------------------------------------
+#  Compare the table's via resistance with extraction, per via
+# ------------------------------------------------------------------------------
+
+set cuts [lsort -dictionary [lmap key [array names sum vias,*] {lindex [split $key ,] 1}]]
+puts [format "%-6s %9s %10s %10s %8s" cut vias "est ohm" "ext ohm" "R err"]
+set worst_via 0.0
+foreach name $cuts {
+  if {![info exists via_table($name)]} {
+    check_fail "cannot run: $::env(TABLE_FILE) has no via resistance for $name"
+  }
+  set extracted [expr {$sum(via_ohms,$name) / $sum(vias,$name)}]
+  set error_via [expr {100.0 * ($via_table($name) - $extracted) / $extracted}]
+  puts [format "%-6s %9d %10.2f %10.2f %+7.1f%%" $name $sum(vias,$name) $via_table($name) $extracted $error_via]
+  set worst_via [expr {max($worst_via, abs($error_via))}]
+  if {abs($error_via) > $::env(LIMIT_PCT)} {
+    lappend misses $name
+  }
+}
+
 puts [format "FIGURE rc_error_max_pct %.2f" $worst]
+puts [format "FIGURE via_error_max_pct %.2f" $worst_via]
 if {[llength $misses] > 0} {
   check_fail "estimate off extraction by more than $::env(LIMIT_PCT)% on [join $misses {, }]"
 }
-puts "PASS  capacitance and RC delay within $::env(LIMIT_PCT)% on [join $judged {, }]"
+puts "PASS  capacitance and RC delay within $::env(LIMIT_PCT)% on [join $judged {, }], via resistance on [join $cuts {, }]"
