@@ -51,6 +51,23 @@ proc read_constraints {} {
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/layer_rc.tcl
 
+# The technology LEF gives the cuts no resistance, so extraction would leave
+# vias out. The platform's values, in kilohm, go onto the cut layers in ohm.
+proc set_cut_resistance {} {
+  set channel [open $::platform/setRC.tcl]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohm]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohm * 1000.0}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "no via resistance in $::platform/setRC.tcl"
+  }
+}
+
 set_dont_use $kit(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

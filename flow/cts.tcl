@@ -168,10 +168,6 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
 # The SRAM inputs need about 50 ps of hold at every corner, which the tree
 # gives when the SRAM clocks lead the registers. The SRAMs get a branch of
 # their own from the root buffer's output, two buffer stages deep against
@@ -264,7 +260,10 @@ scan_restitch_by_leaf $::env(CHAINS_IN) $result/chains.txt
 #  Constraints behind the tree
 # ------------------------------------------------------------------------------
 
+# The port budgets take the register pin nearest the mean clock arrival
+# when the constraints are read, so the wires must be known by then
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 stage_report tree

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/backend.tcl
 set ::clock_tree_built 1
+read_spef $::env(SPEF_FILE)
 read_constraints
 read_spef $::env(SPEF_FILE)
 
@@ -131,6 +132,7 @@ write_db $result/cmt.odb
 write_def $result/cmt.def
 write_verilog -remove_cells [fill_masters] $result/cmt.v
 
+set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result/cmt.spef
 read_spef $result/cmt.spef

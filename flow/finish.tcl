@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/backend.tcl
 set ::clock_tree_built 1
-read_constraints
 
 # ------------------------------------------------------------------------------
 #  Fill and checks
@@ -40,8 +39,14 @@ write_verilog -remove_cells [fill_masters] $result/cmt.v
 #  Extracted timing
 # ------------------------------------------------------------------------------
 
+# With the platform's via resistance, as sign-off extracts. The port
+# budgets take the register pin nearest the mean clock arrival when the
+# constraints are read, so the parasitics come first.
+set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result/cmt.spef
+read_spef $result/cmt.spef
+read_constraints
 read_spef $result/cmt.spef
 
 stage_report finish
