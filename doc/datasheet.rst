@@ -197,13 +197,15 @@ measurements and not estimates.
 5 Stage margins
 ===============
 
-Each stage that repairs timing aims at a setup and a hold margin beyond
-zero, held in ``flow/margins.tcl``. The specification's target is that no
-endpoint that meets its margin at global routing fails setup after
-extraction ("Commit unit: specification", section 10.2). ``make
-check-margin-correlation`` times every endpoint at each stage as the flow
-estimated it, times the routed block again after a fresh extraction, and
-compares. It times setup in mode ``func``, with the scan enable held at 0.
+Each stage that repairs timing aims at its setup margin plus the setup
+target, and at its hold margin, held in ``flow/margins.tcl``. The
+specification's target is that no endpoint that meets its margin at any
+stage from synthesis through global routing fails setup after extraction,
+and that the margins have settled ("Commit unit: specification", section
+10.2). ``make check-margin-correlation`` times every endpoint at each of
+these stages as the flow estimated it, times the routed block before the
+ECO stage's repair again after a fresh extraction, and compares. It times
+setup in mode ``func``, with the scan enable held at 0.
 
 .. include:: datasheet_margins.inc
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import collections
 import os
 import re
 import subprocess
@@ -23,8 +24,11 @@ STAGES = [
     ("ECO", ["eco"]),
 ]
 
-# Rows that the release run fills while their stage is not yet measured
-RELEASE_ROWS = {"synthesis", "placement"}
+# Rule of the margins, as the margin check applies it
+RULE_ALL_ENDPOINTS = "global routing"
+NEAR_PS            = 150.0
+TOLERANCE_PS       = 10.0
+TOLERANCE_SHARE    = 0.1
 
 # The ECO stage repairs on the extracted parasitics of the finished block
 ECO_NOTE = "repairs on extracted wires"
@@ -92,87 +96,189 @@ def last_commit(path):
 #  Layer RC
 # ------------------------------------------------------------------------------
 
+NUMBER = r"([-+]?\d+(?:\.\d+)?)"
+
+
+def by_layer(values):
+    return sorted(values.items(), key=lambda item: int(item[0][1:]))
+
+
+# Wires in ohm and fF per um, vias in ohm per via
 def read_layer_rc(path):
-    values = {}
+    layers = {}
+    vias = {}
     for line in read_lines(path, "layer RC table"):
-        match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if not re.match(r"\s*set_layer_rc\s", line):
+            continue
+        match = re.match(r"\s*set_layer_rc\s+-layer\s+(M\d+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$", line)
         if match:
             layer, kohms, femtofarads = match.groups()
-            values[layer] = (float(kohms) * 1000.0, float(femtofarads))
-    if not values:
+            layers[layer] = (float(kohms) * 1000.0, float(femtofarads))
+            continue
+        match = re.match(r"\s*set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)\s*$", line)
+        if match:
+            via, kohms = match.groups()
+            vias[via] = float(kohms) * 1000.0
+            continue
+        raise TableError(f"unread line in {path}: {line}")
+    if not layers:
         raise TableError(f"{path} sets no layer")
-    return values
+    if not vias:
+        raise TableError(f"{path} sets no via")
+    return layers, vias
 
 
-def read_rc_log(path):
+# A rounded error of -0.0 is shown as +0.0
+def signed(value):
+    return f"{value + 0.0:+.1f}"
+
+
+def names(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def read_rc_log(path, options):
     lines = read_lines(path, "layer RC check log")
-    rows = []
+    layers = []
+    vias = []
     wire = None
-    worst = None
+    share = None
+    figures = {}
     verdict = None
-    header_seen = False
-    number = r"([-+]?\d+(?:\.\d+)?)"
+    section = None
     for line in lines:
-        if re.match(r"^layer\s+share\s+est fF", line):
-            header_seen = True
+        if re.match(r"^layer\s+share\s+est fF\s+ext fF\s+C err\s+est fs\s+ext fs\s+RC err$", line):
+            section = "layers"
+            continue
+        if re.match(r"^cut\s+vias\s+est ohm\s+ext ohm\s+R err$", line):
+            section = "vias"
             continue
         match = re.match(r"^(\d+) routed nets, (\d+) um of wire$", line)
         if match:
             wire = (int(match.group(1)), int(match.group(2)))
             continue
-        match = re.match(r"^FIGURE rc_error_max_pct (\S+)$", line)
+        match = re.match(r"^FIGURE (rc_error_max_pct|via_error_max_pct) (\S+)$", line)
         if match:
-            worst = float(match.group(1))
+            figures[match.group(1)] = float(match.group(2))
+            section = None
             continue
         if line.startswith(("PASS ", "FAIL ")):
             verdict = line
+            section = None
             continue
-        if not header_seen or not re.match(r"^M\d+\s", line):
-            continue
-        match = re.match(rf"^(M\d+)\s+{number}%\s+{number}\s+{number}\s+{number}%\s+{number}\s+{number}\s+{number}%$",
-                         line)
-        if not match:
-            raise TableError(f"unread line in {path}: {line}")
-        layer, share, est_c, ext_c, error_c, est_d, ext_d, error_d = match.groups()
-        rows.append((layer, float(share), float(est_c), float(ext_c), float(error_c),
-                     float(est_d), float(ext_d), float(error_d)))
-    if not header_seen or not rows:
+
+        # Every line of the two comparisons must be read
+        if section == "layers":
+            match = re.match(rf"^layers under {NUMBER}% of the wire are not judged$", line)
+            if match:
+                share = float(match.group(1))
+                continue
+            match = re.match(rf"^(M\d+)\s+{NUMBER}%\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%"
+                             rf"\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%$", line)
+            if not match:
+                raise TableError(f"unread line in {path}: {line}")
+            layers.append((match.group(1), *map(float, match.groups()[1:])))
+        elif section == "vias":
+            match = re.match(rf"^(V\d+)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}%$", line)
+            if not match:
+                raise TableError(f"unread line in {path}: {line}")
+            via, count, estimate, extracted, error = match.groups()
+            vias.append((via, int(count), float(estimate), float(extracted), float(error)))
+
+    if not layers:
         raise TableError(f"{path} holds no layer comparison")
+    if not vias:
+        raise TableError(f"{path} holds no via comparison")
     if wire is None:
         raise TableError(f"{path} gives no count of routed nets")
-    if worst is None:
-        raise TableError(f"{path} gives no largest error")
+    for figure in ("rc_error_max_pct", "via_error_max_pct"):
+        if figure not in figures:
+            raise TableError(f"{path} gives no {figure}")
+    if share is None or share != float(options.rc_share):
+        raise TableError(f"{path} does not judge the layers from {options.rc_share}% of the wire")
     if verdict is None:
         raise TableError(f"{path} has no verdict")
-    return rows, wire, worst, verdict
+
+    # The verdict names the limit and the layers and vias that missed it
+    limit = float(options.rc_limit)
+    match = re.match(rf"^PASS  capacitance and RC delay within {NUMBER}% on .+, via resistance on .+$", verdict)
+    if match:
+        misses = []
+    else:
+        match = re.match(rf"^FAIL  estimate off extraction by more than {NUMBER}% on (.+)$", verdict)
+        if not match:
+            raise TableError(f"{path} did not compare: {verdict}")
+        misses = match.group(2).split(", ")
+        unknown = set(misses) - {row[0] for row in layers + vias}
+        if unknown:
+            raise TableError(f"{path} fails on {', '.join(sorted(unknown))}, which it does not list")
+    if float(match.group(1)) != limit:
+        raise TableError(f"{path} was judged against {match.group(1)}%, not {options.rc_limit}%")
+    return layers, vias, wire, figures, misses
 
 
 def layer_rc_include(options, name):
-    values = read_layer_rc(options.layer_rc)
-    rows, (nets, length), worst, verdict = read_rc_log(options.rc_log)
+    table_layers, table_vias = read_layer_rc(options.layer_rc)
+    layers, vias, (nets, length), figures, misses = read_rc_log(options.rc_log, options)
+    for via, _, estimate, _, _ in vias:
+        if via not in table_vias or abs(table_vias[via] - estimate) > 0.005:
+            raise TableError(f"{options.rc_log} was not compared with the via values of {options.layer_rc}")
     commit = last_commit(options.layer_rc)
+    limit = f"{float(options.rc_limit):g}%"
+    share = f"{float(options.rc_share):g}%"
 
     lines = banner(name, "doc/datasheet_tables.py from the layer RC table and the layer RC check")
-    lines += paragraph(f"The values of the flow's table (``{options.layer_rc}``, as committed in "
+
+    # Values of the table
+    lines += paragraph(f"The wire values of the flow's table (``{options.layer_rc}``, as committed in "
                        f"``{commit}``) are given in the table below, per um of wire.") + [""]
     lines += table(["Layer", "Resistance (ohm/um)", "Capacitance (fF/um)"],
                    [[layer, f"{ohms:.2f}", f"{femtofarads:.4f}"]
-                    for layer, (ohms, femtofarads) in sorted(values.items(), key=lambda item: int(item[0][1:]))])
+                    for layer, (ohms, femtofarads) in by_layer(table_layers)])
+    lines += [""] + paragraph(
+        "The via values of the same table are given in the table below. Each is the mean extracted "
+        "resistance of one via of its cut, with the platform's via resistance.") + [""]
+    lines += table(["Via", "Resistance (ohm)"],
+                   [[via, f"{ohms:.2f}"] for via, ohms in by_layer(table_vias)])
+
+    # Wires against extraction
     lines += [""] + paragraph(
         f"The comparison of the {options.run} is given in the table below. It extracted {nets:,} routed "
-        f"nets with {length:,} um of wire. Capacitance is summed over the signal wires of each layer, and "
-        "the RC delay is the sum of each wire segment's resistance times its capacitance, halved. The error "
-        "is the table's estimate against extraction.") + [""]
+        f"nets with {length:,} um of wire, with the platform's via resistance. Capacitance is summed over "
+        "the signal wires of each layer, and the RC delay is the sum of each wire segment's resistance "
+        "times its capacitance, halved. The error is the table's estimate against extraction.") + [""]
     body = []
-    for layer, share, est_c, ext_c, error_c, est_d, ext_d, error_d in rows:
-        body.append([layer, f"{share:.1f}", f"{est_c / 1000:,.2f}", f"{ext_c / 1000:,.2f}", f"{error_c:+.1f}",
-                     f"{est_d / 1000:,.1f}", f"{ext_d / 1000:,.1f}", f"{error_d:+.1f}"])
+    for layer, wire_share, est_c, ext_c, error_c, est_d, ext_d, error_d in layers:
+        body.append([layer, f"{wire_share:.1f}", f"{est_c / 1000:,.2f}", f"{ext_c / 1000:,.2f}", signed(error_c),
+                     f"{est_d / 1000:,.1f}", f"{ext_d / 1000:,.1f}", signed(error_d)])
     lines += table(["Layer", "Wire (%)", "C est (pF)", "C ext (pF)", "C error (%)",
                     "RC est (ps)", "RC ext (ps)", "RC error (%)"], body)
-    outcome = "passed" if verdict.startswith("PASS") else "failed"
+
+    # Vias against extraction
     lines += [""] + paragraph(
-        f"The largest error is {worst:.2f}%, and the check {outcome} against its limit of "
-        f"{options.rc_limit}% on every layer that carries at least {options.rc_share}% of the wire.")
+        "The vias of the same run are compared in the table below. The extracted resistance is the mean "
+        "over every via of the cut in the signal and clock nets, and the error is the table's value "
+        "against it.") + [""]
+    lines += table(["Via", "Vias", "R est (ohm)", "R ext (ohm)", "R error (%)"],
+                   [[via, f"{count:,}", f"{estimate:.2f}", f"{extracted:.2f}", signed(error)]
+                    for via, count, estimate, extracted, error in vias])
+
+    # Verdict
+    text = (f"The largest error is {figures['rc_error_max_pct']:.2f}% on the layers and "
+            f"{figures['via_error_max_pct']:.2f}% on the vias.")
+    missed_layers = [layer for layer in misses if layer.startswith("M")]
+    missed_vias = [via for via in misses if via.startswith("V")]
+    if not misses:
+        text += (f" The check passed, with every layer that carries at least {share} of the wire and "
+                 f"every via within its limit of {limit}.")
+    else:
+        text += f" The check failed, with the estimate more than {limit} off extraction on {names(misses)}."
+        if not missed_layers:
+            text += f" Every layer that carries at least {share} of the wire lies within the limit."
+        if not missed_vias:
+            text += " Every via lies within the limit."
+    lines += [""] + paragraph(text)
     return lines
 
 
@@ -180,104 +286,188 @@ def layer_rc_include(options, name):
 #  Stage margins
 # ------------------------------------------------------------------------------
 
-# Setup and hold margin of each stage, read by the flow's own procedures
+# Margin, repair aim and hold margin of each stage, read by the flow's own
+# procedures
 def read_margins(path):
     script = (
         "source [lindex $argv 0]\n"
         "foreach stage [lrange $argv 1 end] {\n"
-        "  if {![catch {setup_margin $stage} setup] && ![catch {hold_margin $stage} hold]} {\n"
-        "    puts \"$stage $setup $hold\"\n"
+        "  if {![catch {correlation_margin $stage} margin] && ![catch {setup_margin $stage} aim]\n"
+        "      && ![catch {hold_margin $stage} hold]} {\n"
+        "    puts \"$stage $margin $aim $hold\"\n"
         "  }\n"
         "}\n"
     )
-    names = [alias for _, aliases in STAGES for alias in aliases]
+    stages = [alias for _, aliases in STAGES for alias in aliases]
     if not os.path.isfile(path):
         raise TableError(f"no margin file {path}")
     try:
-        result = subprocess.run(["tclsh", "/dev/stdin", path, *names], input=script,
+        result = subprocess.run(["tclsh", "/dev/stdin", path, *stages], input=script,
                                 capture_output=True, text=True, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
         raise TableError(f"cannot read the margins of {path}: {error}")
     margins = {}
     for line in result.stdout.splitlines():
-        stage, setup, hold = line.split()
+        fields = line.split()
+        if len(fields) != 4:
+            raise TableError(f"unread margin of {path}: {line}")
+        stage, margin, aim, hold = fields
         # A stage that repairs no hold gives its hold margin as "-"
-        margins[stage] = (float(setup), None if hold == "-" else float(hold))
+        margins[stage] = (float(margin), float(aim), None if hold == "-" else float(hold))
     if not margins:
         raise TableError(f"{path} gives no stage margin")
     return margins
 
 
-def read_margin_log(path):
+StageResult = collections.namedtuple(
+    "StageResult", "endpoints unmatched margin loss rule_loss settled escapes endpoint")
+
+
+def tolerance(margin):
+    return max(TOLERANCE_PS, TOLERANCE_SHARE * margin)
+
+
+def read_margin_log(path, margins, margin_file):
     lines = read_lines(path, "margin check log")
     stages = {}
+    escapes_figure = None
     verdict = None
     header_seen = False
     for line in lines:
-        if re.match(r"^stage\s+endpoints\s+unmatched", line):
+        if re.match(r"^stage\s+endpoints\s+unmatched\s+margin ps\s+worst loss\s+rule loss\s+settled\s+escapes"
+                    r"\s+endpoint of the worst loss$", line):
             header_seen = True
             continue
         if line.startswith(("PASS ", "FAIL ")):
             verdict = line
             continue
-        if not header_seen or line.startswith(("  escape", "FIGURE")) or not line.strip():
+        if not header_seen or not line.strip():
             continue
-        match = re.match(r"^(\S+)\s+(\d+)\s+(\d+)\s+([-+]?\d+(?:\.\d+)?)\s+([-+]?\d+(?:\.\d+)?) ps\s+(\d+)\s+(\S+)$",
-                         line)
+        if re.match(rf"^  escape \S+\s+{NUMBER} ps at \S+,\s+{NUMBER} ps extracted$", line):
+            continue
+        match = re.match(rf"^FIGURE (\S+) {NUMBER}$", line)
+        if match:
+            if match.group(1) == "margin_escapes":
+                escapes_figure = int(float(match.group(2)))
+            continue
+        match = re.match(rf"^(\S+)\s+(\d+)\s+(\d+)\s+{NUMBER}\s+{NUMBER} ps\s+{NUMBER} ps\s+(yes|no)"
+                         r"\s+(\d+)\s+(\S+)$", line)
         if not match:
             raise TableError(f"unread line in {path}: {line}")
-        stage, endpoints, unmatched, margin, loss, escapes, endpoint = match.groups()
-        stages[stage] = (int(endpoints), int(unmatched), float(margin), float(loss), int(escapes), endpoint)
+        stage, endpoints, unmatched, margin, loss, rule_loss, settled, escapes, endpoint = match.groups()
+        stages[stage] = StageResult(int(endpoints), int(unmatched), float(margin), float(loss), float(rule_loss),
+                                    settled == "yes", int(escapes), endpoint)
     if not header_seen or not stages:
         raise TableError(f"{path} holds no stage comparison")
     if verdict is None:
         raise TableError(f"{path} has no verdict")
     known = {alias for _, aliases in STAGES for alias in aliases}
-    for stage in stages:
+    for stage, result in stages.items():
         if stage not in known:
             raise TableError(f"{path} names a stage that the table has no row for: {stage}")
-    return stages, verdict
+        if stage not in margins or margins[stage][0] != result.margin:
+            raise TableError(f"{path} holds {stage} to {result.margin:g} ps, not to its margin in {margin_file}")
+        # The log rounds the loss to 0.1 ps, so only a clear disagreement counts
+        distance = abs(result.rule_loss - result.margin) - tolerance(result.margin)
+        if (result.settled and distance > 0.05) or (not result.settled and distance < -0.05):
+            raise TableError(f"{path} judges {stage} settled or not by another tolerance than "
+                             f"{TOLERANCE_SHARE:.0%} or {TOLERANCE_PS:g} ps")
+
+    # The verdict must agree with the rows
+    escapes = sum(result.escapes for result in stages.values())
+    unsettled = [stage for stage, result in stages.items() if not result.settled]
+    if escapes_figure != escapes:
+        raise TableError(f"{path} counts {escapes_figure} escapes against {escapes} in its rows")
+    if verdict.startswith("PASS "):
+        if escapes or unsettled:
+            raise TableError(f"{path} passes with escapes or an unsettled margin: {verdict}")
+    else:
+        reasons = []
+        if escapes:
+            reasons.append(f"{escapes} endpoints that meet their stage's margin fail setup after extraction")
+        if unsettled:
+            reasons.append(f"the rule's losses of {', '.join(unsettled)} lie outside the tolerance of their margins")
+        if verdict != "FAIL  " + "; ".join(reasons):
+            raise TableError(f"{path} has a verdict that its rows do not give: {verdict}")
+    return stages
 
 
 def margins_include(options, name):
     margins = read_margins(options.margins)
-    measured, verdict = read_margin_log(options.margin_log)
+    measured = read_margin_log(options.margin_log, margins, options.margins)
 
-    lines = banner(name, "doc/datasheet_tables.py from the flow's margins and the margin check")
-    lines += paragraph(
-        f"The margins of ``{options.margins}`` and the comparison of the {options.run} are given in the "
-        "table below. The worst loss is the largest fall in an endpoint's setup slack from the stage to "
-        "extraction, and an escape is an endpoint that meets the stage's setup margin but fails setup "
-        "after extraction.") + [""]
-    body = []
-    notes = []
+    # Rows in table order, with the margins and the result of each
+    rows = []
     for row, aliases in STAGES:
         margin = next((margins[alias] for alias in aliases if alias in margins), None)
         result = next((measured[alias] for alias in aliases if alias in measured), None)
-        setup = f"{margin[0]:g}" if margin else "none"
-        hold = f"{margin[1]:g}" if margin and margin[1] is not None else "none"
-        if result:
-            endpoints, _, _, loss, escapes, endpoint = result
-            note = ""
-            if SRAM_PIN.search(endpoint):
-                note = "estimate, ends at an SRAM"
-                notes.append(row)
-            body.append([row, setup, hold, f"{endpoints:,}", f"{loss:.1f}", str(escapes), note])
-        elif row in RELEASE_ROWS:
-            body.append([row, "", "", "", "", "", "renewed by the release run"])
-        elif row == "ECO":
-            body.append([row, setup, hold, "", "", "", ECO_NOTE])
-        else:
+        if result is None and row != "ECO":
             raise TableError(f"{options.margin_log} has no result for stage {row}")
-    lines += table(["Stage", "Setup (ps)", "Hold (ps)", "Endpoints", "Worst loss (ps)", "Escapes", "Note"], body)
+        if margin is None:
+            raise TableError(f"{options.margins} gives no margin for stage {row}")
+        rows.append((row, margin, result))
 
-    worst_rows = [(row, measured[alias][5]) for row, aliases in STAGES for alias in aliases if alias in measured]
+    lines = banner(name, "doc/datasheet_tables.py from the flow's margins and the margin check")
+    targets = {aim - margin for _, (margin, aim, _), _ in rows if aim != margin}
+    alone = [row for row, (margin, aim, _), _ in rows if aim == margin]
+    if len(targets) == 1:
+        aim_text = f"Each stage's repair aims at its margin plus the setup target of {targets.pop():g} ps"
+        aim_text += f", except the {names(alone)} stage, which aims at its margin alone." if alone else "."
+    else:
+        aim_text = "The repair aim of each stage is given beside its margin."
+    lines += paragraph(
+        f"The margins of ``{options.margins}`` and the comparison of the {options.run} are given in the "
+        f"table below. {aim_text} The worst loss is the largest fall in an endpoint's setup slack from "
+        "the stage to extraction, and an escape is an endpoint that meets the stage's margin but fails "
+        "setup after extraction.") + [""]
+    near = [row for row, _, result in rows if result is not None and row != RULE_ALL_ENDPOINTS]
+    lines += paragraph(
+        "By the rule of \"Commit unit: specification\", section 10.2, the rule loss is the worst loss of "
+        f"every endpoint at {RULE_ALL_ENDPOINTS}, and of the endpoints left with less than {NEAR_PS:g} ps "
+        f"after extraction at the {names(near)} stages. A margin has settled when its rule loss lies within "
+        f"{TOLERANCE_SHARE:.0%} or {TOLERANCE_PS:g} ps of it, whichever is larger.") + [""]
+
+    body = []
+    notes = []
+    for row, (margin, aim, hold), result in rows:
+        cells = [row, f"{margin:g}", f"{aim:g}", "none" if hold is None else f"{hold:g}"]
+        if result is None:
+            body.append(cells + ["", "", "", "", "", ECO_NOTE])
+            continue
+        note = ""
+        if SRAM_PIN.search(result.endpoint):
+            note = "estimate, ends at an SRAM"
+            notes.append(row)
+        body.append(cells + [f"{result.endpoints:,}", f"{result.loss:.1f}", f"{result.rule_loss:.1f}",
+                             "yes" if result.settled else "no", str(result.escapes), note])
+    lines += table(["Stage", "Setup margin (ps)", "Repair aim (ps)", "Hold margin (ps)", "Endpoints",
+                    "Worst loss (ps)", "Rule loss (ps)", "Settled", "Escapes", "Note"], body)
+
+    measured_rows = [(row, result) for row, _, result in rows if result is not None]
     lines += [""] + paragraph("The endpoint of the worst loss at each measured stage is given in the table below.")
     lines += [""]
-    lines += table(["Stage", "Endpoint"], [[row, f"``{endpoint}``"] for row, endpoint in worst_rows])
-    outcome = "passed" if verdict.startswith("PASS") else "failed"
-    last = [row for row, _ in worst_rows][-1]
-    text = f"The check {outcome}, judged at the last measured stage ({last})."
+    lines += table(["Stage", "Endpoint"], [[row, f"``{result.endpoint}``"] for row, result in measured_rows])
+
+    # Verdict, on escapes and settling at every measured stage
+    escapes = [(row, result.escapes) for row, result in measured_rows if result.escapes]
+    unsettled = [row for row, result in measured_rows if not result.settled]
+    outcome = "failed" if escapes or unsettled else "passed"
+    text = f"The check {outcome}, judged at every measured stage."
+    if not escapes:
+        text += " No endpoint that meets its stage's margin fails setup after extraction."
+    elif sum(count for _, count in escapes) == 1:
+        text += f" An endpoint that meets its stage's margin fails setup after extraction at {escapes[0][0]}."
+    else:
+        text += (" Endpoints that meet their stage's margin fail setup after extraction, "
+                 f"{names(f'{count} at {row}' for row, count in escapes)}.")
+    if not unsettled:
+        text += " The rule loss of every stage lies within the tolerance of its margin, so the margins have settled."
+    elif len(unsettled) == 1:
+        text += (f" The rule loss of {unsettled[0]} lies outside the tolerance of its margin, so that margin "
+                 "has not settled.")
+    else:
+        text += (f" The rule losses of {names(unsettled)} lie outside the tolerances of their margins, so those "
+                 "margins have not settled.")
     if notes:
         text += " A loss marked as an estimate ends at an SRAM, whose timing views are typical only."
     lines += [""] + paragraph(text)
