@@ -176,8 +176,11 @@ proc mean_register_arrival {clock} {
 # branch alike, so the registers' skew is unchanged (specification,
 # section 14).
 set kit(SRAM_TRUNK_BUFFER) [lindex $kit(CLOCK_BUFFERS) 3]
-set kit(SRAM_CLOCK_BUFFER) [lindex $kit(CLOCK_BUFFERS) 2]
-set clock_gap [expr {round(1.0 * $dbu)}]
+set kit(SRAM_CLOCK_BUFFER) [lindex $kit(CLOCK_BUFFERS) 1]
+# The macro buffers stand 3 um clear of the macro's edge and are smaller
+# than the trunk: the first trial drew its worst supply drop at a larger
+# buffer 1 um from a payload SRAM's edge, in the channel between columns
+set clock_gap [expr {round(3.0 * $dbu)}]
 
 proc place_clock_buffer {name master_name x y} {
   set master [[ord::get_db] findMaster $master_name]
@@ -260,10 +263,7 @@ scan_restitch_by_leaf $::env(CHAINS_IN) $result/chains.txt
 #  Constraints behind the tree
 # ------------------------------------------------------------------------------
 
-# The port budgets take the register pin nearest the mean clock arrival
-# when the constraints are read, so the wires must be known by then
 set ::clock_tree_built 1
-estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 stage_report tree

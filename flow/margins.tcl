@@ -2,13 +2,13 @@
 #  margins.tcl                     setup and hold margins by stage
 # ==============================================================================
 
-# Setup margins in ps by the rule of specification 10.2, from run record
-# release-1.0: the worst loss of slack between the stage and extraction,
-# over the endpoints left with less than 150 ps after extraction for
-# synthesis, placement and the clock tree, and over all endpoints for
-# global routing. Each stage repairs to its margin plus the release's setup
-# target, so that the target holds after extraction. The ECO stage repairs
-# only what extraction still misses.
+# Setup margins in ps by the rule of specification 10.2, from check run
+# margins-d (runs/release-1.2.rst): the worst loss of slack between the
+# stage and extraction, over the endpoints left with less than 150 ps after
+# extraction for synthesis, placement and the clock tree, and over all
+# endpoints for global routing. Each stage repairs to its margin plus the
+# release's setup target, so that the target holds after extraction. The
+# ECO stage repairs only what extraction still misses.
 #
 # Hold is judged at the fast corner, where extraction changes little, and
 # keeps about 3 ps more than the parent's allowance of 6 ps. Synthesis and
@@ -16,10 +16,10 @@
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
-  synthesis     221       -
-  place         201       -
-  cts            62      12
-  global_route   26       9
+  synthesis     204       -
+  place         187       -
+  cts            46      12
+  global_route   41       9
   eco             5       8
 } {
   set stage_margin($stage,setup) $setup

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/backend.tcl
 set ::clock_tree_built 1
+read_constraints
 
 # ------------------------------------------------------------------------------
 #  Global route
@@ -12,10 +13,6 @@ set ::clock_tree_built 1
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $result/congestion.rpt
 
-# The port budgets take the register pin nearest the mean clock arrival
-# when the constraints are read, so the wires must be known by then
-estimate_parasitics -global_routing
-read_constraints
 estimate_parasitics -global_routing
 stage_report global_route
 
