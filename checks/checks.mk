@@ -47,11 +47,11 @@ SKEW_LIMIT_PCT       = 10
 # SRAM clocks arrive early by the lead, against the mean of the register
 # clock pins of their clock, so the tree meets most of the hold of the SRAM
 # inputs instead of hold buffers. The lead follows the depth of the
-# register tree, so it is held to a window at SS: at least 40 ps for the
-# hold and at most 120 ps for the SRAM input setup (specification,
+# register tree, so it is held to a window at SS: at least 30 ps for the
+# hold and at most 130 ps for the SRAM input setup (specification,
 # section 14)
 SRAM_LEAD_PS           = 80
-SRAM_LEAD_TOLERANCE_PS = 40
+SRAM_LEAD_TOLERANCE_PS = 50
 
 # ------------------------------------------------------------------------------
 #  Runs

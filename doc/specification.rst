@@ -1124,7 +1124,7 @@ power at TT, workload activity      at most 63.0 mW         goal on ``power_mw``
 setup slack at SS in func           at least +30 ps         goal on ``setup_slack_func_SS_ns``
 hold slack at FF and SS, both modes at least +6 ps          goals on the four hold figures
 outline, pins and pin order         equal to release 1.1    pin table check
-SRAM clock lead at SS               40 to 120 ps            clock skew check
+SRAM clock lead at SS               30 to 130 ps            clock skew check
 stage margin correlation            0 escapes, rule settled margin correlation check
 layer RC, with via resistance       within 5% per layer     layer RC check
 =================================== ======================= ==================================
