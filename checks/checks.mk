@@ -168,11 +168,11 @@ check-clock-skew-bad:
 	    RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LIMIT_PCT) SRAM_LEAD_PS=$(SRAM_LEAD_PS) \
 	    SRAM_LEAD_TOLERANCE_PS=$(SRAM_LEAD_TOLERANCE_PS) $(LAYOUT_CHECK) checks/clock_skew.tcl,clk_core skew .* above)
 
-# The routed block held to no SRAM lead, as if its SRAMs were clocked with
-# the registers
+# The routed block held to an SRAM lead of 200 ps, a stage more than its
+# SRAM branch can give
 check-clock-skew-sram-bad:
-	$(call expect_fail,clock_skew_sram_bad,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(call skew_env,0) \
-	    $(LAYOUT_CHECK) checks/clock_skew.tcl,SRAM lead outside 0.0)
+	$(call expect_fail,clock_skew_sram_bad,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(call skew_env,200) \
+	    $(LAYOUT_CHECK) checks/clock_skew.tcl,SRAM lead outside 200.0)
 
 # ------------------------------------------------------------------------------
 #  Layer RC correlation
