@@ -335,3 +335,223 @@ The fault loop took 5 cycles and an interrupt without such a completion 4,
 as in release 1.0. A mask or enable written over AHB in the window was
 checked by reading the RTL only: the hold reads only the completions and
 the heads.
+
+4 Release 1.2 clock plan
+========================
+
+The plan of release 1.2 ("Commit unit: specification", sections 10.2 and
+14) was reviewed before its whole run, from the requirements, the
+specification, the interface, the integration notes and the final layout
+of run ``trial-2``, which is the flow of that plan with the pins of
+release 1.1. The layout was timed
+with OpenROAD on the flow's extraction in separate sessions at SS, TT and
+FF, in both modes. The project's margin check by the restated rule timed
+every endpoint of the trial's synthesis, placement, clock tree and global
+routing stages against that extraction. The project's clock skew check as
+it stood for the plan ran on the layout, and the sign-off command ran its
+power, drop and slack checks on it with its own extraction. Sign-off gave
++113.7 ps of setup at SS, +9.7 ps of hold at FF in both modes and 62.58
+mW. Figures of SRAM paths, power and drop rest on the typical-only SRAM
+views and are estimates.
+
+The nine findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12-01
+     - The static drop on VDD is 1.21% (8.45 mV) at the clock buffer of
+       payload SRAM 3 (``sram_clock_42791``, BUFx12f, at 34.61, 81.27 um),
+       against the block's share of 1.0% (7.0 mV). Release 1.1 measured
+       0.94%, and two of the same four buffers were within 0.02 mV of its
+       worst cell. The four payload SRAM clock buffers now drop 7.06 to
+       8.45 mV, against 5.47 to 6.55 mV for release 1.1's BUFx8 in the same
+       places, while the SRAMs' own drops are unchanged to 0.01 mV and the
+       cells within 3 um of the worst buffer draw 39.3 uW against 52.9 uW.
+       Fifteen instances lie over 7 mV, and none did in release 1.1. VSS
+       is 0.70% (0.90% in release 1.1).
+     - high
+     - Taken (``35b9c16``). The macro buffers are BUFx8, the size of
+       release 1.1's, and stand 3 um clear of the macro's edge.
+     - Sign-off ``ir`` on the whole run of release 1.2, at most 1.0% on
+       both nets.
+   * - R12-02
+     - The global routing margin has not settled. On the trial the worst
+       loss from global routing to extraction is 45.5 ps
+       (``u_retire_scan.g_thread[1].g_bank[1].row_q[5]``, 249.3 to 203.8
+       ps), against a margin of 26 ps with a tolerance of 10 ps, and 116
+       endpoints lose more than 26 ps. The margin check by the restated
+       rule fails on it. An endpoint repaired to 56 ps at global routing
+       that loses as much ends at +10.5 ps. That misses the +30 ps goal
+       and yet is no escape, because the check counts an escape only
+       below 0 ps and takes up to 10 ps past the margin as settled.
+     - medium
+     - Taken in part. The margins are taken by the rule from the previous
+       complete run (check run ``margins-d``, 41 ps at global routing), and
+       the check fails on a stage that has not settled. An escape stays an
+       endpoint that fails setup, since the setup target of +30 ps is a
+       sign-off goal on the whole run and each stage repairs to its margin
+       plus that target.
+     - Margin correlation check on the whole run of release 1.2, and its
+       two bad cases (an escape, and a loss of 100 ps against 26 ps).
+   * - R12-03
+     - The endpoints that set the margins of synthesis and placement are
+       not those whose loss the margins must cover. Of the 627 endpoints
+       under 150 ps after extraction, 626 are north capture registers
+       (``map_q`` 484, ``slot_q`` 132 and the snapshot and dispatch
+       control registers). Their loss of 224.2 ps from synthesis is the
+       port buffer and the four hold buffers added at the clock tree and
+       global routing (about 195 ps at SS on ``map_q[162]``), which no
+       repair of these stages can act on, as the paths hold no logic. The
+       one logic endpoint among them lost 124.9 ps. Synthesis aims at 251
+       ps and ends at 76.2 ps with 2,910 endpoints under its aim. The SRAM
+       inputs, which lose the lead that ideal clocks do not show, are left
+       out because they kept more than 150 ps. Their median loss from
+       placement to extraction is 141.6 ps against 21.1 ps elsewhere, and
+       ``u_payload_store.g_bank[1]`` ``wen_in`` lost 246.1 ps (471.3 to
+       225.3 ps) against the placement margin of 201 ps. An SRAM input
+       repaired to 231 ps at placement would end at about -15 ps.
+     - medium
+     - Open. The rule stays as specification 10.2 states it for release
+       1.2, and the finding is listed among the known weaknesses. The fix
+       given (the lead as an ideal latency on the SRAM clock pins before
+       the tree, and the input capture registers left out of the rule)
+       was not made.
+     - None yet.
+   * - R12-04
+     - The ECO stage does not hold the release's targets. It runs only
+       when setup or hold is negative after extraction, and then repairs
+       setup to +5 ps and hold to +8 ps, while the goals are +30 ps of
+       setup and +6 ps of hold. A layout that ends at +20 ps of setup or
+       +4 ps of hold is passed on unrepaired and fails its goal at
+       sign-off. The integration notes ("Commit unit: integration",
+       section 3) still promise 9 ps of hold at the last stage. At the
+       goal of +6 ps a parent that reads 6 ps worse is left 0 ps, and the
+       trial's +9.7 ps at FF leaves 3.7 ps.
+     - medium
+     - Open in the flow. The sign-off goals hold the targets, and the
+       integration notes give the hold that release 1.2 keeps at sign-off
+       and what it leaves after the parent's 6 ps. The ECO stage's
+       trigger was not changed.
+     - Sign-off goals on the whole run of release 1.2.
+   * - R12-05
+     - No figure of the plan holds the lead, and the project's clock skew
+       check counts the SRAM clock pins as tree sinks. On the trial it
+       fails with 116.2 ps of skew against 111.1 ps, from the SRAM pin at
+       144.9 ps to the latest register at 261.1 ps (late arrivals at SS).
+       Sign-off's clock check leaves macros out of the mean, the port skew
+       and the slew, so a tree that loses the lead is seen only by the
+       SRAM hold paths at FF, which keep +40.1 ps.
+     - medium
+     - Taken (``16e7b7f``, ``ff4a280``). The skew check leaves the SRAM
+       pins out of the register skew and holds each SRAM clock's lead to
+       30 to 130 ps at SS, a target of section 14.3.
+     - Clock skew check on the whole run, and its bad case of a layout
+       held to a lead of 200 ps.
+   * - R12-06
+     - Section 14.2 derives the hold need of an input as about the
+       stage's margin, and names the margins and the capture registers'
+       place as the causes. It leaves out the derate on the block's own
+       clock path, for which a port path gets no credit. For
+       ``irq_req[9]`` at FF the reference pin's early edge is at 132.3 ps
+       and the capture register's late edge at 147.4 ps, 15.1 ps apart,
+       although that register lies 7.2 ps before the mean. The reference
+       pin spans 132.3 to 155.1 ps, so a register at the mean captures
+       22.8 ps after the reference and needs about 18 ps plus the margin
+       (7.1 ps of hold and 8 ps of uncertainty, less 20.3 ps of port and
+       port buffer), or two to three buffers of 10 to 12 ps. Moving the
+       capture gates to the mean saves at most one buffer per endpoint.
+       On the trial the earliest port registers (the interrupt
+       capture at -13.8 ps of the mean at SS) have the worst input hold,
+       +12.3 ps at FF.
+     - low
+     - Taken. Section 14.2 gives the need with the derate term.
+     - Path report hold census at FF on the whole run.
+   * - R12-07
+     - The 10% derate of the SRAMs acts on their delays only. Their setup
+       and hold checks stay at the typical 50 ps, which is the hold that
+       the lead is built to meet. The hold path from ``map_q[8]`` to
+       ``wd_in[8]`` of the pair A, thread 0 SRAM at FF shows a library
+       hold time of 50.00 ps and keeps +40.1 ps. With the derate on the
+       check it would keep about +35 ps, so nothing fails on the trial.
+     - low
+     - Open. The constraints were not changed for release 1.2, and the
+       finding is listed among the known weaknesses.
+     - None yet.
+   * - R12-08
+     - The SRAM branch loads the root net. That net drives a single
+       register tree buffer (``clkbuf_1_0__f_clk_core``) and the two trunk
+       buffers, and 16.0 of its 22.95 fF of wire serve only the trunks.
+       The Elmore delay of the extracted net to the tree buffer is 13.4
+       ps, and 3.0 ps without the trunk branches. Every register moves
+       alike, so the budgets inside the block are unchanged, but the
+       insertion delay rose from 245.2 ps (release 1.0 and 1.1) to 261.1
+       ps at SS, and the parent balances its port registers against the
+       Liberty views. The plan keeps the pins and outline of release 1.1
+       and says nothing of the insertion delay.
+     - low
+     - Taken. The integration notes give the insertion delay of release
+       1.2, and ``make views`` writes its own timing views.
+     - Views of release 1.2, each read back.
+   * - R12-09
+     - Section 14.2 leaves three figures as unfilled names
+       (``SRAM_LEAD_SS``, ``SRAM_LEAD_FF``, ``SRAM_SETUP``), so the cost
+       of the lead cannot be checked from the plan. The scan flop's clock
+       to output at FF is 33 to 34 ps on the trial's hold paths, not about
+       20 ps as stated.
+     - low
+     - Taken. Section 14.2 gives the trial's lead and the flop's
+       clock-to-output, and the run record gives the lead of release 1.2.
+     - None beyond the text.
+
+The cases below were worked on the trial and showed no fault:
+
+- SRAM input setup at SS against the lead. The restore read of cycle 3
+  ("Commit unit: specification", section 3.4) keeps +163.7 ps on the
+  checkpoint enable and +194.4 ps on the address, both from the frozen
+  head index through the tag compare. The payload write enable from the
+  tail keeps +179.7 ps, the write address +218.2 ps, the write data
+  +232.6 ps and the read address +200.2 ps, and the snapshot write data
+  from ``map_q`` +653.2 ps.
+- SRAM outputs, which gain the lead. The restore data to ``restore_q``
+  keeps +777.7 ps of setup at SS and +119.7 ps of hold at FF, the payload
+  read data to its copy +730.8 and +129.6 ps, and ``rn_restore_map``
+  +157.9 ps of setup at SS and +49.7 ps of hold at FF.
+- SRAM input hold, +40.1 ps at FF (``map_q`` to write data), +123.2 ps at
+  SS and +64.6 ps at FF in shift.
+- Port budgets against the mean. The SRAM clock pins are left out of
+  sign-off's mean, and the root net's load moves every register alike,
+  because that net drives one register tree buffer. The 1,835 port
+  registers of ``clk_core`` lie within -13.8 to +10.3 ps of the mean at
+  SS, -10.6 to +9.0 ps at TT and -9.1 to +8.4 ps at FF, and those of
+  ``hclk`` within 3.3 ps, against a bar of 55.5 ps. The whole ``clk_core``
+  tree lies between 216.1 and 240.2 ps at SS.
+- Input hold at FF with the lower margins, +12.3 ps (``irq_``), +13.5 ps
+  (``cp_``), +14.0 ps (``ahb_``) and +16.6 ps (``rn_``).
+- Scan after the new order. The chains keep their flops, their lengths of
+  421 or 422 flops and 99 on ``hclk``, and their last flops, so no chain
+  ends on a synchronizer's first stage. The new first flops lie within
+  -4.3 to +8.4 ps of the mean at SS. The worst hold in both modes at FF is
+  on a scan hop, +11.3 ps by the flow's extraction and +9.7 ps by
+  sign-off.
+- Clock pin slew at TT, at most 40.4 ps on the registers and 31.5 ps on
+  the SRAMs against 60 ps. The root net's own slew reaches 55.0 ps at the
+  tree and 69.5 ps at the payload trunk, which no limit covers.
+- The hold census at global routing, with 0 buffers at SRAM inputs, 220 on
+  scan hops, 3,415 behind input ports and 3,725 in all, within the
+  targets, and power at 62.58 mW against 63.0 mW.
+- The margins of synthesis, placement and the clock tree by the rule
+  (224.2, 210.3 and 58.9 ps against 221, 201 and 62 ps), with no escape at
+  any stage, although R12-03 shows what they measure.
+
+The claim that a load on the root net delays every branch alike holds only
+because this tree's root net drives one register buffer, and it was
+checked on this layout alone. Sign-off's clock check was not run, since
+its port census takes over an hour a mode, and the port skew above comes
+from the review's own timing. Timing at the parent was not run.
