@@ -661,11 +661,14 @@ path and the recovery loop must close under this cap.
 -------------
 
 The pre-extraction resistance and capacitance of each routing layer (M1 to
-M7) are derived from the extraction of this block, and the flow estimates
-with them from placement on. On the signed-off run the estimated
-capacitance and the estimated RC delay of the routed signal nets must lie
-within 5% of extraction, summed over all nets on each layer. The table of
-values and the comparison on that run are hand-off items.
+M7) and the resistance of each via are derived from the extraction of
+this block, with the platform's via resistance on the cuts as sign-off
+extracts, and the flow estimates with them from placement on. On the
+signed-off run the estimated capacitance and the estimated RC delay of
+the routed signal nets must lie within 5% of extraction, summed over all
+nets on each layer, and each via's resistance within 5% of its extracted
+mean. The table of values and the comparison on that run are hand-off
+items.
 
 10.2 Setup margin by stage
 --------------------------
@@ -691,25 +694,30 @@ run (run ``margins-1``). The rule has settled when the losses of a
 complete run, by the same rule, lie within 10% or 10 ps, whichever is
 larger, of the margins that the run used.
 
-The margins are given in the table below, with the worst losses of the
-release 1.0 run that they are taken from, and the margins that release 1.0
-used.
+The margins of release 1.2 are given in the table below, with the losses
+by the rule of check run ``margins-d`` that they are taken from. That run
+was the flow of release 1.2 with margins of 267, 263, 95 and 35 ps, which
+came by the same rule from check run ``margins-a``.
 
-============= ========= ============= ======================= ============
-Stage         Margin ps Worst loss ps Endpoints of the rule   Release 1.0
-============= ========= ============= ======================= ============
-synthesis     221       220.8         552 under 150 ps        407
-placement     201       200.3         553 under 150 ps        224
-clock tree    62        61.8          553 under 150 ps        145
-global route  26        25.2          all 14,915              27
-============= ========= ============= ======================= ============
+============= ========= ============= =========================
+Stage         Margin ps Loss by rule  Release 1.0 margin ps
+============= ========= ============= =========================
+synthesis     204       203.2         407
+placement     187       186.3         224
+clock tree    46        45.9          145
+global route  41        40.7          27
+============= ========= ============= =========================
 
 Over all endpoints release 1.0 lost 418.7, 229.5, 79.8 and 25.2 ps, on
 endpoints that kept hundreds of picoseconds: the first stage of the AHB
 acknowledge synchronizer and the fetch redirect PC from synthesis, whose
 crossings and the bound on ``rst_core_n`` (section 9.3) synthesis does not
 time, and registers behind the input ports and the SRAM inputs, which lose
-the hold buffers that come later.
+the hold buffers that come later. The near-critical endpoints that set
+the margins of synthesis and placement are mostly the north capture
+registers, whose loss is the port and hold buffers that later stages add
+and that no repair of those stages acts on ("Commit unit: design review",
+finding R12-03).
 
 11 Verification and sign-off
 ============================
@@ -1029,21 +1037,29 @@ path report does. The trial figures below come from run ``trial-2``, the
 flow of this section to the final layout with the pins of release 1.1.
 
 **SRAM inputs.** The SRAM views ask for about 50 ps of hold on every input
-at every corner, while a flop's clock-to-output at FF is about 20 ps. With
-the SRAM clock pins at flop depth, each write-data, address and enable
-input took three or four hold buffers. The SRAM clock pins now hang on a
-branch of their own from the root buffer's output: a trunk buffer for each
-SRAM group (``BUFx16f``) and one buffer beside each macro's clock pins
-(``BUFx12f``), two stages against the registers' four or five. A load on
-the root net delays every branch alike, so the registers' skew does not
-change, while a load on a net further down, as release 1.0's own SRAM
-buffers were, delays only its branch. On the trial the SRAM clocks led the
-registers' mean arrival by 97 to 106 ps at SS by the tree stage's
-estimate, and the SRAM inputs needed no hold buffer. The lead follows from
-the depth of the register tree, so it is measured on each layout and held
-by the clock skew check (section 14.3). The lead costs the SRAM input
-setup at SS and gives the SRAM read paths the same time. On the trial the
-worst setup path at SS after extraction kept +117.5 ps.
+at every corner, while a flop's clock-to-output at FF is 33 to 34 ps on
+the trial's hold paths. With the SRAM clock pins at flop depth, each
+write-data, address and enable input took three or four hold buffers. The
+SRAM clock pins now hang on a branch of their own from the root buffer's
+output: a trunk buffer for each SRAM group (``BUFx16f``) and one buffer
+beside each macro's clock pins (``BUFx8``, 3 um clear of the macro), two
+stages against the registers' four or five. A load on the root net delays
+every branch alike, so the registers' skew does not change, while a load
+on a net further down, as release 1.0's own SRAM buffers were, delays only
+its branch. The SRAM clocks then lead the registers' mean arrival by as
+much as the register tree below the root is deeper than the branch. On
+the trial the lead was 97 to 109 ps at SS after extraction (87 to 95 ps
+at SS, 64 to 69 ps at TT and 51 to 56 ps at FF as a midway latency), and
+the SRAM inputs needed no hold buffer. The worst SRAM input kept +163.7 ps
+of setup at SS (the enable of a checkpoint SRAM in the restore read), and
+the restore data to ``restore_q`` +777.7 ps. On the netlists of the
+derived margins the register tree was shallower and the lead 26 to 57 ps,
+with one or two buffers on each SRAM input (run record, section 2). The
+skew check holds the lead to 30 to 130 ps at SS (section 14.3). The trial's
+macro buffers were ``BUFx12f`` 1 um from the macro, and drew the worst
+supply drop of the block (1.21% on VDD at a payload SRAM's buffer, in the
+channel between the SRAM columns), so they went back to release 1.1's
+size.
 
 **Scan hops.** A hop between two flops on one leaf net sees only that
 net's wire skew, while a hop between leaves sees the difference of their
@@ -1056,31 +1072,38 @@ to 220. The 16 chains keep their
 lengths (421 or 422 flops on ``clk_core``).
 
 **Input ports.** With a minimum input delay of 0, data leaves the port at
-the registers' mean clock arrival. A capture flop clocked at the mean
-needs its hold time (about 7 ps at FF) and the hold uncertainty (8 ps)
-plus the stage's hold margin, less the port buffer (about 13 ps), so the
-need is about the margin again. Almost every input is captured behind one
-of 14 clock gates, whose registers the tree clocks 2 to 15 ps after the
-mean. With release 1.0's margins of 14, 11 and 9 ps the repair gave each
-endpoint about three buffers of 10 to 12 ps at FF. The margins and the
-registers' position are the causes. The hold margins now keep about 3 ps
-over the parent's allowance of 6 ps (12, 9 and 8 ps at the clock tree,
-global route and ECO stages). Clocking the capture gates earlier was tried
-on the trial's tree: the nearest net up the tree that leads by 15 to 35 ps
-is the root buffer's output, and twelve gates moved there delayed the
-whole tree and broke hold (run record, section 2). The capture registers
-therefore stay on the tree as built, and the port buffers are a need of
-the locked minimum input delay. On the trial 3,368 buffers served 1,197
-input-port endpoints at global route, against 3,122 at the old margins and
-tree.
+the clock edge of a reference register pin at the registers' mean
+arrival. Sign-off puts the early derate on that pin's clock path and the
+late one on the capture register's, with no credit for their common path
+(about 15 ps at FF). The capture registers behind the 14 capture gates sit
+a few ps after the reference, and the hold time (about 7 ps at FF), the
+hold uncertainty (8 ps) and the stage's hold margin come on top, against
+about 17 ps of port and port buffer. The need is two to three buffers of
+10 to 12 ps at FF for each of about 1,200 endpoints. The hold margins now
+keep about 3 ps over the parent's allowance of 6 ps (12, 9 and 8 ps at
+the clock tree, global route and ECO stages, against 14, 11 and 9). Two
+ways of clocking the capture gates earlier were tried (run record,
+section 2). Moving them to the root buffer's output delayed the whole
+tree and broke hold. A trunk buffer for each unit's gates took about one
+buffer from each port endpoint, but the capture registers then launched
+earlier into the SRAMs and the status array, whose hold took the buffers
+back, so the capture gates stay on the tree as built. Reading the
+constraints after the wire estimates at the tree and global route stages,
+so that the reference pin is chosen with wires, raised the port buffers
+at global route from 3,504 to 4,064 on one netlist, while the trial,
+built with the constraints read first, met hold at sign-off, so the flow
+reads them first at those stages.
 
 **Stage margins.** Synthesis repaired setup to 407 ps, because the rule
 took the worst loss of any endpoint, which falls on endpoints that keep
-hundreds of picoseconds. The rule is restated in section 10.2, which gives
-221, 201, 62 and 26 ps, and each stage repairs to its margin plus the
-setup target of 30 ps. Synthesis then gave 36,771 cells against 36,881
-(37,110 for release 1.1's patched netlist), and the trial's final logic
-area was 3,070.5 um2 against 3,130.7.
+hundreds of picoseconds. The rule is restated in section 10.2, and each
+stage repairs to its margin plus the setup target of 30 ps. The margins
+were taken by the rule from the previous complete run: 221, 201, 62 and
+26 ps from release 1.0 for the trial, and 204, 187, 46 and 41 ps from
+check run ``margins-d`` for release 1.2, with the layer RC table derived
+again with via resistance (section 10.1). Synthesis of release 1.2 gives
+36,650 cells with these margins, against 36,881 for release 1.0 and
+37,110 for release 1.1's patched netlist.
 
 **Decap.** The layout is filled with decap before detailed routing and
 with metal-free fill after it, as release 1.0 was, and the area census
