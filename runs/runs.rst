@@ -56,6 +56,13 @@ eco-4            2026-12-20 working ECO        +107.9   0        +11.9 n/a      
 release-1.1      2026-12-21 86f4be4 sign-off   +110.1   0        +10.5 0        0     6,537.4    release-1.1.rst
 release-1.1-bars 2026-12-21 4b8c3ba sign-off   +110.1   0        +10.5 0        0     6,537.4    release-1.1.rst
 release-1.1-f40  2026-12-21 fee867b sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.1.rst
+trial-2          2026-12-21 working global rte +115.7   0        +11.1 n/a      n/a   6,175.4    release-1.2.rst
+whole-1          2026-12-21 c506fcb sign-off   +113.7   0        +9.7  0        0     6,175.4    release-1.2.rst
+margins-a        2026-12-21 working global rte +76.3    0        +9.2  n/a      n/a   n/a        release-1.2.rst
+margins-b        2026-12-21 working global rte +84.2    0        +9.1  n/a      n/a   n/a        release-1.2.rst
+run-c            2026-12-21 working global rte +79.5    0        +9.1  n/a      n/a   n/a        release-1.2.rst
+margins-d        2026-12-21 working global rte +113.6   0        +11.1 n/a      n/a   n/a        release-1.2.rst
+whole-2          2026-12-21 35b9c16 sign-off   +103.7   0        +8.2  0        0     6,347.0    release-1.2.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
