@@ -30,10 +30,13 @@ their budget of section 9.1 of the specification.
 2 Views
 =======
 
-``make views`` writes the views of release 1.1 in ``build/cmt-1.1/views/``
-from the final database of the ECO. Each view is read back in the
-session that writes it, and the target fails if one cannot be read. The
-views are build results and are not kept in the repository.
+The views described here are those of release 1.1, which ``make views``
+wrote in ``build/cmt-1.1/views/`` at ``14dc83c`` from the final database
+of the ECO. From ``d10c21a`` on, the same target writes the views of the
+block that main builds, the release 1.2 candidate, in ``build/cmt/views/``
+(section 7). Each view is read back in the session that writes it, and the
+target fails if one cannot be read. The views are build results and are
+not kept in the repository.
 
 2.1 Files
 ---------
@@ -347,3 +350,26 @@ assertions can be reused at the parent.
      - The 48-bit registers are written and read low half first. Each trap
        clears the thread's interrupt enable, which software sets again
        after reading the trap record.
+
+7 Release 1.2 candidate
+=======================
+
+Release 1.2 is not released, and release 1.1 is the block to integrate.
+What the candidate changes for integration is given below, from the whole
+run ``whole-2`` (runs/release-1.2.rst).
+
+- Pins, outline and supply pins are those of release 1.1. The floorplan
+  places every signal pin from a table written from release 1.1's final
+  DEF (``doc/pins_1.1.csv``), and a check fails on any difference.
+- The SRAM clock pins hang on a branch of their own from the root buffer
+  and lead the registers' mean clock arrival (25 to 33 ps at SS on
+  ``whole-2``). The port registers stay within the clocks bar of sign-off,
+  and the port budgets count from the registers' mean as before, so no
+  port register schedule changes for the parent.
+- The clock insertion delay to the registers was 243.3 ps at SS by the
+  skew check on ``whole-2``, against 246.2 ps for release 1.1. The parent
+  balances against the timing views of the release that it takes.
+- Hold at FF is +8.2 ps at sign-off in both modes, against +10.5 ps for
+  release 1.1, so a parent whose flat timing reads hold inside the block
+  up to 6 ps worse keeps 2.2 ps.
+- The drop was 0.79% on VDD and 0.66% on VSS at the 20 um feed pitch.

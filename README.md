@@ -27,6 +27,64 @@ every 10 um over the logic and four narrow ones over each SRAM's centre. M1
 is left out. The placed block, with cells and macros only, is in
 [doc/layout.png](doc/layout.png).
 
+## Release 1.2, in progress
+
+Release 1.2 is to recover the area and power that release 1.0 spent on its
+clock schedule and margins, at the function, pins and outline of release
+1.1 ("Commit unit: specification", section 14). Main builds it from the
+RTL of release 1.1, folded into the sources at `18848f5`. **It is not
+released**, and release 1.1 stays the signed-off release.
+
+The plan gives the SRAM clocks a branch of their own from the root buffer,
+so that they lead the registers and the SRAM inputs meet their hold by the
+tree; orders each scan chain by clock leaf once the tree stands; lowers
+the hold margins to 12, 9 and 8 ps; takes the stage setup margins by the
+restated rule of specification 10.2; keeps the pins of release 1.1 from a
+committed pin table; and derives the layer RC table again with via
+resistance. The plan was reviewed before its whole run ("Commit unit:
+design review", section 4). Two whole runs were made
+([runs/release-1.2.rst](runs/release-1.2.rst)):
+
+- `whole-1` (`make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
+  `c506fcb`): SIGNOFF FAIL on the drop alone, VDD 1.21% at an SRAM clock
+  buffer against the 1.0% share. Every other check and all 11 goals
+  passed, and the path report met every hold-buffer target.
+- `whole-2` (the same at `35b9c16`, with the drop fix, the new layer RC
+  table and the margins of check run `margins-d`): SIGNOFF FAIL on two goals, cell area
+  6,347.0 um2 and power 63.09 mW. The drop passed (0.79% on VDD) and every
+  other check passed. Of the project's checks, the SRAM clock lead, the
+  margin rule and the hold-buffer census failed (checks at `1f3dbd6`,
+  which changes only checks and documents).
+
+The targets of release 1.2 against both runs are given in the table below.
+
+| Target | Release 1.2 target | Release 1.1 | whole-1 (`c506fcb`) | whole-2 (`35b9c16`) |
+|---|---|---|---|---|
+| Hold buffers at SRAM inputs | at most 540 | 2,674 (release 1.0) | 0 | 1,317 (fails) |
+| Hold buffers on scan hops | at most 690 | 1,372 (release 1.0) | 220 | 243 |
+| Hold buffers behind input ports | at most 3,532 | 3,532 (release 1.0) | 3,368 | 3,534 (fails by 2) |
+| Hold buffers, all | at most 4,800 | 7,639 (release 1.0) | 3,725 | 5,273 (fails) |
+| Cell area, no fill, decap or tap | at most 6,300 um2 | 6,537.4 | 6,175.4 | 6,347.0 (fails) |
+| Power at TT, workload activity | at most 63.0 mW | 63.71 | 62.58 | 63.09 (fails) |
+| Setup slack at SS in func | at least +30 ps | +110.1 | +113.7 | +103.7 |
+| Hold slack at FF and SS, both modes | at least +6 ps | +10.5 | +9.7 (FF), +29.5 (SS) | +8.2 (FF), +28.1 (SS) |
+| Static drop, VDD and VSS | at most 1.0% (locked) | 0.94%, 0.90% | 1.21% (fails), 0.70% | 0.79%, 0.66% |
+| Outline, pins, positions, layers, order | equal to release 1.1 | | equal | equal |
+| Stage margin correlation | 0 escapes, rule settled | | 0 escapes, not settled by the restated rule | 0 escapes, not settled (synthesis 234.0, placement 219.9, clock tree 57.9 ps against 204, 187, 46) |
+| Layer RC with via resistance | within 5% per layer | 2.89% without vias | release 1.0's table, whose vias are about 30 times below extraction | 1.72% on the layers, 0.00% on the vias |
+| SRAM clock lead at SS (skew check) | 30 to 130 ps | none | 97 to 109 ps (`trial-2` build) | 25 to 33 ps (fails) |
+
+The SRAM clocks lead the registers by as much as the register tree below
+the root is deeper than the SRAM branch, and that depth changed with the
+netlist: about 100 ps on the netlist of `whole-1`, which met every hold
+target, and 25 to 33 ps on that of `whole-2`, whose SRAM inputs then took
+one or two buffers each. The buffers that this added are what puts
+`whole-2` over its area, hold-buffer and power targets. The stage margins
+by the restated rule have not settled in two runs, because the endpoints
+near critical at synthesis and placement are mostly input capture
+registers whose loss is the hold buffers that later stages add (review
+finding R12-03). The known weaknesses below list the open items.
+
 ## Release 1.1
 
 Release 1.1 holds an interrupt off while a completion that marks the head
@@ -92,7 +150,8 @@ views` at `bb65b0e`, and those of release 1.1 by the same target at
 ## Targets and measured results
 
 The table gives each target against the measurement of `release-1.1`,
-with release 1.0's figure beside it where the ECO moved it.
+the signed-off release, with release 1.0's figure beside it where the ECO
+moved it. The targets of release 1.2 stand in its own section above.
 
 | Target | Specification | Measured, release 1.1 | Release 1.0 | Run | Status |
 |---|---|---|---|---|---|
@@ -162,19 +221,32 @@ column gives the figures of `release-1.0`
   runs, because its rule for the ECO's checks would have rebuilt release 1.0
   from the patched RTL; the project's checks then ran from the fixed commit
   on the same build (runs/release-1.1.rst, section 3).
-- The stage margins are the worst losses of `ir-base`, while the
-  specification's rule takes those of the previous complete run, and the
-  rule does not settle: the check run `margins-1` with the rule's margins
-  lost more from synthesis and placement, and the flow's setup estimate at
-  SS after its ECO stage fell from +123.3 to +59.6 ps (runs/release-1.0.rst,
-  section 6).
+- Releases 1.0 and 1.1 keep the stage margins of `ir-base`, the worst
+  losses over all endpoints, which did not settle (check run `margins-1`,
+  runs/release-1.0.rst, section 6). Specification 10.2 restates the rule
+  for release 1.2.
 - The drop is within the block's share with 0.06% left on VDD and 0.10% on
   VSS. The worst cells are the input buffers behind the north ports, where
   the hold buffers of the inputs crowd the rows. A parent with straps at
   40 um per net took release 1.0 to 1.19% on VDD.
-- The layout checks for clock skew and layer RC extract with no via
-  resistance, while the path report and sign-off give vias the platform's
-  resistance.
+- Release 1.2 (in progress): the SRAM clock lead follows the depth of the
+  register tree below the root, which changes with the netlist (about 100
+  ps on `whole-1`, 25 to 33 ps on `whole-2`). Branches that reached the
+  SRAMs faster either ran long wires from the clock port's region or
+  slowed the whole tree by about 90 ps (runs/release-1.2.rst, section 2).
+- Release 1.2: the stage margins by the restated rule have not settled in
+  two complete runs, because the near-critical endpoints of synthesis and
+  placement are mostly input capture registers whose loss is the hold
+  buffers of later stages (review finding R12-03).
+- Release 1.2: the ECO stage repairs only negative slack, so the setup
+  target of +30 ps and the hold target of +6 ps rest on the earlier stages
+  and on the sign-off goals (review finding R12-04). The SRAM views' 10%
+  derate reaches their delays and not their setup and hold checks (R12-07).
+- The input ports need two to three hold buffers each at FF, from the
+  early and late derates on the reference pin's and the capture register's
+  clock paths, which share no credit, and the hold time, uncertainty and
+  margin. Clocking the capture gates earlier took the buffers to the SRAM
+  inputs and the status array (runs/release-1.2.rst, section 2).
 - The router-marker repair of the ECO stages ran on the routed blocks of
   both releases and found no marker, so it has rerouted nets only for the
   two named by hand in release 1.0 (`ECO_REROUTE`).
@@ -207,7 +279,8 @@ Release 1.1 changed that RTL in a copy, through a patch of 36 lines in
 229 more, with the same 6,428 registers. Commit `18848f5` applies the same
 change to the RTL itself, for the reason given in its message (interface
 3.1.1, review finding ECO-01, and the interrupt run that fails on the
-release 1.0 RTL).
+release 1.0 RTL). With the margins of release 1.2 it synthesizes to
+36,650 cells (`whole-2`).
 
 Flat timing across a hierarchy does not apply: the block is one flat level,
 so its own timing is the whole of it.
@@ -232,8 +305,9 @@ Beside these run synthesis, the equivalence check of the synthesized netlist
 against the RTL, the floorplan and placement stages (which fail on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), the equivalence check of the placed, scan-stitched
-netlist against the RTL, `signoff run --early` on the placed DEF, and the
-floorplan and scan check with its bad case. Each rule writes files of its own,
+netlist against the RTL, `signoff run --early` on the placed DEF, the
+floorplan and scan check with its bad case, and the pin table check with
+its bad case. Each rule writes files of its own,
 so only their dependencies order them.
 
 Other targets:
@@ -246,10 +320,11 @@ Other targets:
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
 | `make views` | hand-off views of the final block into `build/cmt/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode), each read back ([doc/integration.rst](doc/integration.rst), section 2) |
 | `make signoff` | the block from a clean checkout to GDS, the sign-off command, the project's own checks and the path report |
-| `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew, layer RC and stage margin correlation) |
+| `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, clock skew with the SRAM clock lead, layer RC with vias, stage margin correlation by the rule, and the outline and pins against `doc/pins_1.1.csv`) |
+| `make checks-bad` | each of those checks on its bad input, which must fail for its reason |
 | `make sources` | writes the parent's feed points on the M9 straps into `signoff/cmt.sources.toml` from the final DEF; the final views fail while the committed list differs |
 | `make layer-rc` | derives the layer RC table `flow/layer_rc.tcl` from the routed block |
-| `make path-report` | the five worst setup paths at SS in `func`, the worst hold path at FF in each mode and the hold-buffer census, into `build/cmt/reports/paths.txt` (run by `make signoff`) |
+| `make path-report` | the five worst setup paths at SS in `func`, the worst hold path at FF in each mode and the hold-buffer census held to the release 1.2 targets, into `build/cmt/reports/paths.txt` (run by `make signoff`) |
 | `make ir-map` | the worst drop of the payload SRAMs, the checkpoint SRAMs, the standard cells and the densest rows, from the last sign-off drop analysis |
 | `make ir-feed40` | the drop analysis with the parent's feed points at 40 um per net |
 | `make datasheet-tables DATASHEET_RUN=NAME` | the datasheet's layer RC and stage margin tables from the two correlation checks' logs |
