@@ -350,6 +350,9 @@ hold-buffer census             see section 4                fails
 
 Release 1.2 is not made. The SRAM clock lead has to stay near 100 ps on
 every netlist for the SRAM input and area targets, and the margin rule has
-to settle; neither does on the flow of ``35b9c16``. The figures of
+to settle; neither does on the flow of ``35b9c16``. The tree builder gave
+the registers 5 to 6 buffer levels on the netlist of ``whole-1`` and 4 to
+5 on that of ``whole-2`` (its path depth report), while the SRAM branch
+keeps two, which is the difference in lead. The figures of
 ``whole-1`` met every release 1.2 target that it measured except the drop,
 which ``whole-2``'s buffers fix.

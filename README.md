@@ -76,9 +76,10 @@ The targets of release 1.2 against both runs are given in the table below.
 
 The SRAM clocks lead the registers by as much as the register tree below
 the root is deeper than the SRAM branch, and that depth changed with the
-netlist: about 100 ps on the netlist of `whole-1`, which met every hold
-target, and 25 to 33 ps on that of `whole-2`, whose SRAM inputs then took
-one or two buffers each. The buffers that this added are what puts
+netlist: the tree builder gave the registers 5 to 6 buffer levels on the
+netlist of `whole-1`, a lead of about 100 ps that met every hold target,
+and 4 to 5 on that of `whole-2`, a lead of 25 to 33 ps, whose SRAM inputs
+then took one or two buffers each. The buffers that this added are what puts
 `whole-2` over its area, hold-buffer and power targets. The stage margins
 by the restated rule have not settled in two runs, because the endpoints
 near critical at synthesis and placement are mostly input capture
