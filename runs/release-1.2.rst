@@ -192,6 +192,14 @@ path report.
      - 3,096, 3,005
      - 4,400, 4,465
      - lead of 20 to 52 ps, not adopted
+   * - s6
+     - one SRAM root buffer beside the register tree's root, fed from the
+       port's net, driving the eight macro buffers (clock tree stage)
+     - 998
+     - 191
+     - 3,014
+     - 4,254
+     - lead of 20 to 55 ps, not adopted
    * - s4
      - SRAM clock pins left to the tree builder (clock tree stage)
      - 1,539
