@@ -31,10 +31,11 @@ the run that made it.
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 1.1 into
-``build/cmt-1.1/views/`` from the final database of the ECO, and reads each
-one back. They
-are build results and are not kept in the repository. The views are listed
+The hand-off views of release 1.1 were written by ``make views`` at
+``14dc83c`` into ``build/cmt-1.1/views/`` from the final database of the
+ECO, and each was read back. From ``d10c21a`` on, the same target writes
+the views of the block that main builds into ``build/cmt/views/``. The
+views are build results and are not kept in the repository. The views are listed
 in the table below. Their content, their assumptions and the read-back
 rules are given in "Commit unit: integration", section 2.
 
