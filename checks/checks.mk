@@ -239,11 +239,12 @@ check-margin-settled-bad:
 # table written from release 1.1's final DEF by checks/pin_table.py
 PIN_CHECK = $(PYTHON) checks/pin_table.py
 
-check-pins:
+# The placed DEF at least, so that CI runs it after placement
+check-pins: $(PLACED_DEF)
 	$(call run_check,pins,$(PIN_CHECK) $(LAYOUT_DEF) --against $(PIN_TABLE))
 
 # The same layout with one north pin moved 54 nm east
-check-pins-bad:
+check-pins-bad: $(PLACED_DEF)
 	@mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    print(re.sub(r"(- rn_ckpt_valid .*?PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), \
