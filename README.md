@@ -179,7 +179,7 @@ moved it. The targets of release 1.2 stand in its own section above.
 | Coverage of lines and branches | at least 90% | 99.1% and 98.3% | same | release-1.1 | met |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20; 20 of 20 with the per-port sweep (`1ac507c`) | 29 of 30, 20 of 20 | release-1.1, mutants at 1ac507c | met |
 | Setup margin per stage | no escape | stages of release 1.0, not re-run for the ECO | 0 escapes | release-1.0 (checks) | met |
-| CI time, `.ci/run` on a clean clone | under 20 minutes | 13.2 minutes at `350e1f3`, with the bench, mutants and the pin table check | 15.4 minutes at `14dc83c` | CI check | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 15.4 minutes at `14dc83c`, with both releases' bench and mutant checks; main at `350e1f3`: 13.2 minutes | 17.4 minutes | CI check | met |
 
 The ECO's own targets ("Commit unit: specification", section 13.3) against the frozen
 figures of `release-1.1`:
