@@ -266,6 +266,79 @@ scan_restitch_by_leaf $::env(CHAINS_IN) $result/chains.txt
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  SRAM clock lead
+# ------------------------------------------------------------------------------
+
+# The SRAM clocks lead the registers by as much as the register tree below
+# the root net is slower than the SRAM branch. The tree builder's depth
+# follows the netlist: 5 to 6 buffer levels from the port on the netlist of
+# whole run whole-1 (lead about 100 ps at SS) and 4 to 5 on that of whole-2
+# (25 to 33 ps). While the smallest lead at SS is short of the stated lead
+# (specification, section 14) by more than lead_short, the register side of
+# the root net gets one more buffer beside the root buffer, which the SRAM
+# trunks skip. The stage is common to every register, so their skew stays,
+# and so do the port budgets, which count from the registers' mean arrival.
+set sram_lead(target) 80.0
+set sram_lead(short)  15.0
+set sram_lead(stages)  3
+
+proc sram_leads {clock} {
+  set mean [mean_register_arrival $clock]
+  set leads {}
+  foreach entry $::sram_pins {
+    lassign $entry pin_clock iterm
+    if {$pin_clock ne $clock} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend leads [expr {$mean - [get_property $pin arrival_max_rise]}]
+  }
+  return $leads
+}
+
+set lead_stages 0
+dict for {clock net} $clock_roots {
+  if {[llength [sram_leads $clock]] == 0} {
+    continue
+  }
+  while 1 {
+    set leads [sram_leads $clock]
+    set lead [tcl::mathfunc::min {*}$leads]
+    puts [format "CTS: %s SRAM lead at SS %.1f to %.1f ps with %d lead stages" $clock $lead \
+      [tcl::mathfunc::max {*}$leads] $lead_stages]
+    if {$lead >= $sram_lead(target) - $sram_lead(short) || $lead_stages >= $sram_lead(stages)} {
+      break
+    }
+    # The root net is the one that feeds the SRAM trunks
+    foreach key [dict keys $groups] {
+      if {[lindex $key 0] eq $clock} {
+        set root_net [[[$block findInst sram_trunk_[lindex $key 1]] findITerm A] getNet]
+        break
+      }
+    }
+    set root_buffer [driver_of $root_net]
+    set loads {}
+    set load_iterms {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal] || [string match sram_trunk_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend load_iterms $iterm
+    }
+    lassign [$root_buffer getLocation] x y
+    incr lead_stages
+    insert_buffer -buffer_cell [[$root_buffer getMaster] getName] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${clock}_lead_$lead_stages -net_name ${clock}_lead_$lead_stages
+    [[lindex $load_iterms 0] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 stage_report tree
 stage_paths tree
 
