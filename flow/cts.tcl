@@ -339,6 +339,12 @@ dict for {clock net} $clock_roots {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The port budgets take the register pin nearest the mean clock arrival when
+# the constraints are read. Read before the tree's wires were estimated, the
+# pin chosen lay up to 11 ps off the mean at SS and 5 ps at FF once they
+# were, and every port endpoint took hold buffers for the difference.
+read_constraints
 stage_report tree
 stage_paths tree
 

@@ -13,7 +13,10 @@ read_constraints
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $result/congestion.rpt
 
+# The port budgets' reference pin is chosen with the global routes' wires,
+# as sign-off chooses it with the extracted ones (flow/cts.tcl)
 estimate_parasitics -global_routing
+read_constraints
 stage_report global_route
 
 # ------------------------------------------------------------------------------
