@@ -33,7 +33,7 @@ def lef_sizes(paths):
 CLASSES = [
     ("hold buffers", lambda inst, cell: re.fullmatch(r"hold\d+", inst)),
     ("SRAM clock branch", lambda inst, cell: inst.startswith(("sram_clock", "sram_trunk"))),
-    ("clock tree", lambda inst, cell: inst.startswith(("clkbuf", "clkload", "clk_core_root", "hclk_root"))),
+    ("clock tree", lambda inst, cell: inst.startswith(("clkbuf", "clkload", "clk_core_root", "hclk_root", "clk_core_lead"))),
     ("clock gates", lambda inst, cell: cell.startswith("ICG")),
     ("port buffers", lambda inst, cell: re.fullmatch(r"(input|output)\d+", inst) or inst.endswith("_port")),
     ("repair buffers", lambda inst, cell: inst.startswith(("rebuffer", "split", "wire", "max_cap", "max_length",

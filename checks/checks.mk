@@ -86,7 +86,7 @@ endef
 
 CHECKS     = check-scan-shift check-reset-x check-slvt check-utilization check-clock-skew \
              check-rc-correlation check-margin-correlation check-pins
-BAD_CHECKS = $(addsuffix -bad,$(CHECKS)) check-margin-settled-bad check-clock-skew-sram-bad
+BAD_CHECKS = $(addsuffix -bad,$(CHECKS)) check-margin-settled-bad check-margin-class-bad check-clock-skew-sram-bad
 
 .PHONY: checks checks-bad layer-rc check-clock-skew-cts $(CHECKS) $(BAD_CHECKS)
 
@@ -225,11 +225,18 @@ check-margin-correlation-bad:
 	$(call expect_fail,margin_correlation_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
 	    $(CASES)/margin_extracted.txt global_route=$(CASES)/margin_grt.txt,endpoints that meet their stage.s margin fail)
 
-# An endpoint loses 100 ps from global routing, far past the 26 ps margin,
-# and keeps its slack: no escape, but the margin is not settled
+# An endpoint loses 100 ps from global routing, far past the margin, and
+# keeps its slack: no escape, but the margin is not settled
 check-margin-settled-bad:
 	$(call expect_fail,margin_settled_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
 	    $(CASES)/margin_loose_extracted.txt global_route=$(CASES)/margin_loose_grt.txt,global_route lie outside the tolerance)
+
+# At placement a logic endpoint loses 60 ps against a margin of 100 and a
+# wire endpoint 100 ps: the rule counts the logic endpoint alone, so the
+# margin is not settled
+check-margin-class-bad:
+	$(call expect_fail,margin_class_bad,tclsh checks/margin_correlation.tcl $(CASES)/margin_rule.tcl \
+	    $(CASES)/margin_class_extracted.txt place=$(CASES)/margin_class_place.txt,place lie outside the tolerance)
 
 # ------------------------------------------------------------------------------
 #  Outline and pins

@@ -122,10 +122,52 @@ if {$::env(STAGE) eq "synthesis"} {
   }
 }
 
+# After extraction, each endpoint under the rule's 200 ps is classed by its
+# worst path (specification 10.2): "wire" if the path holds only buffers,
+# inverters and wire, "hold" if it holds logic and a hold buffer (the repair
+# names them holdN), and "logic" otherwise. Only the last loses what the
+# repairs of synthesis, placement and the clock tree act on: the others lose
+# the port and hold buffers of later stages, whose hold repair keeps its own
+# setup margin.
+set classes [dict create]
+if {$::env(STAGE) eq "extracted"} {
+  set near_ps [expr {[info exists ::env(CLASS_BOUND_PS)] ? $::env(CLASS_BOUND_PS) : 200.0}]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $near_ps -sort_by_slack] {
+    set logic 0
+    set hold 0
+    set points [get_property $path points]
+    foreach point [lrange $points 1 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+        set hold 1
+      } elseif {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        set logic 1
+      }
+    }
+    set class [expr {!$logic ? "wire" : ($hold ? "hold" : "logic")}]
+    dict set classes [get_full_name [get_property $path endpoint]] $class
+  }
+  set counts [dict create logic 0 hold 0 wire 0]
+  dict for {name class} $classes {
+    dict incr counts $class
+  }
+  puts "endpoints under $near_ps ps: [dict get $counts logic] with logic alone,\
+    [dict get $counts hold] with logic and hold buffers, [dict get $counts wire] through buffers and wire alone"
+}
+
 set stream [open $::env(OUT_FILE) w]
 set worst ""
 foreach {name slack} $slacks {
-  puts $stream "$name $slack"
+  if {[dict exists $classes $name]} {
+    puts $stream "$name $slack [dict get $classes $name]"
+  } else {
+    puts $stream "$name $slack"
+  }
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }

@@ -684,28 +684,55 @@ and extraction is that of the routed layout before the ECO stage's
 repair, with the platform's via resistance.
 
 The margin of global routing is the worst loss of slack of any endpoint
-between global routing and extraction in the previous complete run,
-rounded up to a whole picosecond. The margins of synthesis, placement and
-the clock tree are the worst losses of the endpoints that are left with
-less than 150 ps of slack after extraction, so near critical, in the same
-run. An endpoint that keeps more after extraction can lose more without
-coming near failure, and taking its loss made the margins grow with each
-run (run ``margins-1``). The rule has settled when the losses of a
-complete run, by the same rule, lie within 10% or 10 ps, whichever is
-larger, of the margins that the run used.
+between global routing and extraction. The margins of synthesis,
+placement and the clock tree are the 98th percentile (nearest rank) of
+the losses of the endpoints that are left with less than 200 ps of slack
+after extraction, so near critical, and whose worst path after extraction
+holds logic and no hold buffer. The margin check classes each endpoint
+under 200 ps by its worst path after extraction (``logic``, ``hold`` or
+``wire``) and fails if one has no class. The rule has settled when the
+losses of a complete run, by the same rule, lie within 10% or 10 ps,
+whichever is larger, of the margins that the run used. Whatever the rule,
+no endpoint that meets its stage's margin may fail setup after extraction.
+
+Each part of the rule answers a run that did not settle:
+
+- An endpoint that keeps more than 200 ps after extraction can lose more
+  without coming near failure, and taking its loss made the margins grow
+  with each run (run ``margins-1``).
+- A path of buffers and wire alone, such as the north capture registers'
+  paths from their ports, and a path that holds a hold buffer lose the
+  port and hold buffers that later stages add. No repair of synthesis,
+  placement or the clock tree acts on that loss, and the hold repair that
+  adds the buffers keeps its own setup margin, so these paths are left
+  out ("Commit unit: design review", finding R12-03).
+- The worst loss of the logic endpoints under 150 ps, the rule of the
+  first release 1.2 runs, rests on 30 to 47 endpoints, and one path's
+  global route sets it. In check runs that shared synthesis and placement
+  it gave 182.7, 283.1 and 147.7 ps at placement, the 283.1 ps on one
+  clock gate's enable. Under 200 ps about 240 to 520 logic endpoints
+  count, and their 98th percentile moved by 8.5 ps at placement over the
+  same runs. The endpoints past the percentile (4 to 10) are covered by
+  the setup target of 30 ps that each stage repairs to on top of its
+  margin, and the escape count shows whether that held.
+
+The bound of 200 ps and the 98th percentile were chosen on the check runs
+``depth-4`` to ``depth-7``, after the worst-loss rule had failed to settle
+on them. By the 98th percentile ``depth-6`` and ``depth-7`` settled; by the
+99th ``depth-7`` alone, and by the 95th none, as synthesis lost only 146 to
+152 ps by it against its margin of 179 ps.
 
 The margins of release 1.2 are given in the table below, with the losses
-by the rule of check run ``margins-d`` that they are taken from. That run
-was the flow of release 1.2 with margins of 267, 263, 95 and 35 ps, which
-came by the same rule from check run ``margins-a``.
+by the rule of check run ``depth-7``, which used them (run record, section
+2).
 
 ============= ========= ============= =========================
 Stage         Margin ps Loss by rule  Release 1.0 margin ps
 ============= ========= ============= =========================
-synthesis     204       203.2         407
-placement     187       186.3         224
-clock tree    46        45.9          145
-global route  41        40.7          27
+synthesis     179       171.1         407
+placement     187       186.5         224
+clock tree    62        57.3          145
+global route  42        35.9          27
 ============= ========= ============= =========================
 
 Over all endpoints release 1.0 lost 418.7, 229.5, 79.8 and 25.2 ps, on

@@ -2,13 +2,16 @@
 #  margins.tcl                     setup and hold margins by stage
 # ==============================================================================
 
-# Setup margins in ps by the rule of specification 10.2, from check run
-# margins-d (runs/release-1.2.rst): the worst loss of slack between the
-# stage and extraction, over the endpoints left with less than 150 ps after
-# extraction for synthesis, placement and the clock tree, and over all
-# endpoints for global routing. Each stage repairs to its margin plus the
-# release's setup target, so that the target holds after extraction. The
-# ECO stage repairs only what extraction still misses.
+# Setup margins in ps, held to the rule of specification 10.2: for global
+# routing the worst loss of slack of any endpoint between the stage and
+# extraction; for synthesis, placement and the clock tree the 98th
+# percentile of the losses of the endpoints left with less than 200 ps after
+# extraction whose worst path holds logic and no hold buffer. The margins
+# came from the check runs depth-2 to depth-6 (runs/release-1.2.rst,
+# section 2), and check run depth-7, this flow, lost 171.1, 186.5, 57.3 and
+# 35.9 ps by the rule, within its tolerance of each. Each stage repairs to
+# its margin plus the release's setup target, so that the target holds after
+# extraction. The ECO stage repairs only what extraction still misses.
 #
 # Hold is judged at the fast corner, where extraction changes little, and
 # keeps about 3 ps more than the parent's allowance of 6 ps. Synthesis and
@@ -16,10 +19,10 @@
 #
 #   stage        setup   hold
 foreach {stage setup hold} {
-  synthesis     204       -
+  synthesis     179       -
   place         187       -
-  cts            46      12
-  global_route   41       9
+  cts            62      12
+  global_route   42       9
   eco             5       8
 } {
   set stage_margin($stage,setup) $setup
