@@ -154,8 +154,13 @@ skew_env = SDC_FILE=constraints/func.sdc RC_FILE=$(LAYER_RC) LIMIT_PCT=$(SKEW_LI
            SRAM_LEAD_PS=$(1) SRAM_LEAD_TOLERANCE_PS=$(SRAM_LEAD_TOLERANCE_PS)
 SKEW_ENV = $(call skew_env,$(SRAM_LEAD_PS))
 
+# At SS, and at TT and FF for the SRAM lead at each corner
 check-clock-skew:
 	$(call run_check,clock_skew,DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(SKEW_ENV) \
+	    $(LAYOUT_CHECK) checks/clock_skew.tcl)
+	$(call run_check,clock_skew_TT,CORNER=TT DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(SKEW_ENV) \
+	    $(LAYOUT_CHECK) checks/clock_skew.tcl)
+	$(call run_check,clock_skew_FF,CORNER=FF DEF_FILE=$(ROUTED_DEF) SPEF_FILE=$(FINAL_SPEF) $(SKEW_ENV) \
 	    $(LAYOUT_CHECK) checks/clock_skew.tcl)
 
 # The tree as built, before routing, from the flow's own database

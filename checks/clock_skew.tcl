@@ -10,7 +10,9 @@ foreach name {SRAM_LEAD_PS SRAM_LEAD_TOLERANCE_PS} {
   }
 }
 read_layout $::env(DEF_FILE)
-set corner SS
+# SS unless CORNER names another: the SRAM lead's lower bound matters most
+# at FF, where the SRAM inputs' hold is judged, and its upper bound at SS
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 read_timing $::env(SDC_FILE) 1 $corner
 source $::env(RC_FILE)
 
@@ -109,6 +111,7 @@ foreach clock $clocks {
     lappend misses [format "%s skew %.1f ps above %.1f ps" $clock $skew $limit]
   }
 }
+puts "corner $corner"
 puts [format "FIGURE clock_skew_ps %.1f" $worst_skew]
 puts [format "FIGURE clock_insertion_ps %.1f" $worst_insertion]
 
@@ -171,7 +174,7 @@ if {[array size arrivals] == 0} {
 if {[llength $misses] > 0} {
   check_fail [join $misses "; "]
 }
-set verdict "register skew of every clock within $::env(LIMIT_PCT)% of its period"
+set verdict "at $corner, register skew of every clock within $::env(LIMIT_PCT)% of its period"
 if {[llength $srams] > 0} {
   append verdict ", lead of every SRAM clock within $lead +- $tolerance ps"
 }
