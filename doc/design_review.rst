@@ -418,12 +418,17 @@ The nine findings are listed in the table below.
        225.3 ps) against the placement margin of 201 ps. An SRAM input
        repaired to 231 ps at placement would end at about -15 ps.
      - medium
-     - Open. The rule stays as specification 10.2 states it for release
-       1.2, and the finding is listed among the known weaknesses. The fix
-       given (the lead as an ideal latency on the SRAM clock pins before
-       the tree, and the input capture registers left out of the rule)
-       was not made.
-     - None yet.
+     - Taken in part (``3df4871``). The rule of specification 10.2 leaves
+       out the endpoints whose worst path after extraction holds only
+       buffers and wire, as the north capture registers' paths do, or a
+       hold buffer, and takes the 98th percentile of the losses of the
+       logic endpoints under 200 ps. The ideal latency on the SRAM clock
+       pins before the tree was not made; the SRAM inputs keep more than
+       200 ps after extraction and stay out of the rule, and the
+       finding's SRAM case stays listed among the known weaknesses.
+     - Margin correlation check on the whole run of release 1.2, and its
+       bad case in which the rule counts a logic endpoint and leaves out a
+       wire endpoint.
    * - R12-04
      - The ECO stage does not hold the release's targets. It runs only
        when setup or hold is negative after extraction, and then repairs
@@ -451,7 +456,10 @@ The nine findings are listed in the table below.
      - medium
      - Taken (``16e7b7f``, ``ff4a280``). The skew check leaves the SRAM
        pins out of the register skew and holds each SRAM clock's lead to
-       30 to 130 ps at SS, a target of section 14.3.
+       30 to 130 ps, a target of section 14.3, at SS and since release
+       1.2's whole run also at TT and FF. The flow adds lead stages on the
+       register side of the root net until the lead at SS reaches 65 ps
+       (``ddb3ba7``).
      - Clock skew check on the whole run, and its bad case of a layout
        held to a lead of 200 ps.
    * - R12-06
@@ -497,7 +505,10 @@ The nine findings are listed in the table below.
        and says nothing of the insertion delay.
      - low
      - Taken. The integration notes give the insertion delay of release
-       1.2, and ``make views`` writes its own timing views.
+       1.2, and ``make views`` writes its own timing views. Once a lead
+       stage is added (``ddb3ba7``), the root net drives that stage and
+       the two trunks alone, so every register again passes one buffer on
+       the root net.
      - Views of release 1.2, each read back.
    * - R12-09
      - Section 14.2 leaves three figures as unfilled names

@@ -1081,8 +1081,22 @@ the SRAM inputs needed no hold buffer. The worst SRAM input kept +163.7 ps
 of setup at SS (the enable of a checkpoint SRAM in the restore read), and
 the restore data to ``restore_q`` +777.7 ps. On the netlists of the
 derived margins the register tree was shallower and the lead 26 to 57 ps,
-with one or two buffers on each SRAM input (run record, section 2). The
-skew check holds the lead to 30 to 130 ps at SS (section 14.3). The trial's
+with one or two buffers on each SRAM input (run record, section 2), as the
+tree builder's depth follows the netlist: 5 to 6 buffer levels from the
+port on the trial's netlist, 4 to 5 on that of ``whole-2``. The flow
+therefore measures the lead once the branch stands. While the smallest
+lead at SS falls short of 80 ps by more than 15 ps, the register side of
+the root net gets one more buffer of the root buffer's cell beside the
+root buffer, which the SRAM trunks skip, up to three such stages. The
+stage is common to every register, so the registers' skew does not change,
+nor do the port budgets, which count from their mean arrival; it adds its
+delay to their insertion, and it takes load off the root net, which
+brings the SRAM branch earlier too. On ``whole-2``'s placement one stage
+raised the lead from 27 to 34 ps to 71 to 80 ps at SS, and the SRAM
+inputs' hold buffers at the tree stage fell from 1,257 to none (check run
+``depth-1``). The skew check holds the lead to 30 to 130 ps at SS, TT and
+FF (section 14.3): the lower bound serves the SRAM inputs' hold, judged at
+FF, and the upper bound their setup, judged at SS. The trial's
 macro buffers were ``BUFx12f`` 1 um from the macro, and drew the worst
 supply drop of the block (1.21% on VDD at a payload SRAM's buffer, in the
 channel between the SRAM columns), so they went back to release 1.1's
@@ -1114,12 +1128,21 @@ section 2). Moving them to the root buffer's output delayed the whole
 tree and broke hold. A trunk buffer for each unit's gates took about one
 buffer from each port endpoint, but the capture registers then launched
 earlier into the SRAMs and the status array, whose hold took the buffers
-back, so the capture gates stay on the tree as built. Reading the
-constraints after the wire estimates at the tree and global route stages,
-so that the reference pin is chosen with wires, raised the port buffers
-at global route from 3,504 to 4,064 on one netlist, while the trial,
-built with the constraints read first, met hold at sign-off, so the flow
-reads them first at those stages.
+back, so the capture gates stay on the tree as built.
+
+The port budgets take the register pin nearest the mean clock arrival at
+the moment the constraints are read, and a flow stage that reads them
+before its wire estimate takes the pin nearest the mean without wires.
+On the netlist of check run ``depth-4`` that pin lay 11.3 ps ahead of the
+mean at SS and 5.4 ps at FF once global routes were estimated, so every
+port endpoint took hold buffers for about 5 ps that sign-off, which
+chooses the pin with extracted wires, does not ask for. The tree and
+global route stages now read the constraints after their wire estimates;
+the pin then lies within 0.2 ps of the mean, and the port buffers at
+global route fell from 3,825 to 3,293 on the same netlist (check runs
+``depth-6`` and ``depth-7``). An earlier trial of this order (run
+``margins-a``) had raised them from 3,504 to 4,064 on another netlist;
+where its pin chosen without wires lay was not measured.
 
 **Stage margins.** Synthesis repaired setup to 407 ps, because the rule
 took the worst loss of any endpoint, which falls on endpoints that keep
@@ -1174,7 +1197,7 @@ power at TT, workload activity      at most 63.0 mW         goal on ``power_mw``
 setup slack at SS in func           at least +30 ps         goal on ``setup_slack_func_SS_ns``
 hold slack at FF and SS, both modes at least +6 ps          goals on the four hold figures
 outline, pins and pin order         equal to release 1.1    pin table check
-SRAM clock lead at SS               30 to 130 ps            clock skew check
+SRAM clock lead at SS, TT and FF    30 to 130 ps            clock skew check
 stage margin correlation            0 escapes, rule settled margin correlation check
 layer RC, with via resistance       within 5% per layer     layer RC check
 =================================== ======================= ==================================

@@ -207,6 +207,63 @@ path report.
      - 2,916
      - 4,704
      - the builder balances the SRAMs with the registers, lead about 0
+   * - depth-1
+     - on the placement of ``whole-2``, a lead stage on the register side
+       of the root net while the SRAM lead at SS is under 65 ps (clock
+       tree stage)
+     - 0
+     - 180
+     - 3,364
+     - 3,601
+     - one stage; lead 27 to 34 ps before it, 72 to 80 ps after; adopted
+       (``ddb3ba7``)
+   * - depth-2
+     - ``depth-1`` through routing
+     - 1
+     - 220
+     - 3,505
+     - 3,904
+     - path report the same; setup +103.9 ps at SS, hold +10.8 ps at FF;
+       margins not settled (below)
+   * - depth-3
+     - the flow of ``depth-1`` from synthesis, margins 179, 243, 83 and
+       34 ps
+     - 102
+     - 207
+     - 3,453
+     - 3,952
+     - no logic endpoint under 150 ps after extraction, so the rule of
+       the time could not run
+   * - depth-4
+     - margins 179, 187, 46 and 34 ps
+     - 0
+     - 244
+     - 3,966
+     - 4,321
+     - the port budgets' reference pin 11.3 ps before the mean at SS,
+       5.4 ps at FF (below)
+   * - depth-5
+     - margins 179, 187, 69 and 47 ps
+     - 0
+     - 240
+     - 3,834
+     - 4,227
+     -
+   * - depth-6
+     - margins 179, 187, 62 and 42 ps
+     - 0
+     - 239
+     - 3,825
+     - 4,175
+     - ports over their target at the path report (3,825)
+   * - depth-7
+     - ``depth-6`` with the reference pin chosen after the wire estimates
+       at the tree and global route stages
+     - 0
+     - 238
+     - 3,293
+     - 3,649
+     - adopted (``fbc282b``, ``3df4871``); ``whole-3`` is this flow
 
 The SRAM clocks lead the registers by as much as the register tree below
 the root is deeper than the SRAM branch. On ``trial-2`` the tree stage's
