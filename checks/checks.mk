@@ -236,6 +236,9 @@ check-margin-settled-bad:
 	$(call expect_fail,margin_settled_bad,tclsh checks/margin_correlation.tcl $(MARGINS) \
 	    $(CASES)/margin_loose_extracted.txt global_route=$(CASES)/margin_loose_grt.txt,global_route lie outside the tolerance)
 
+# The margin rule's bad cases need no layout, so CI runs them too
+CI_CHECKS += check-margin-correlation-bad check-margin-settled-bad check-margin-class-bad
+
 # At placement a logic endpoint loses 60 ps against a margin of 100 and a
 # wire endpoint 100 ps: the rule counts the logic endpoint alone, so the
 # margin is not settled
