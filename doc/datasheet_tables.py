@@ -26,7 +26,8 @@ STAGES = [
 
 # Rule of the margins, as the margin check applies it
 RULE_ALL_ENDPOINTS = "global routing"
-NEAR_PS            = 150.0
+NEAR_PS            = 200.0
+RULE_PERCENTILE    = 98
 TOLERANCE_PS       = 10.0
 TOLERANCE_SHARE    = 0.1
 
@@ -320,7 +321,7 @@ def read_margins(path):
 
 
 StageResult = collections.namedtuple(
-    "StageResult", "endpoints unmatched margin loss rule_loss settled escapes endpoint")
+    "StageResult", "endpoints unmatched margin loss rule_loss counted settled escapes endpoint rule_endpoint")
 
 
 def tolerance(margin):
@@ -334,8 +335,8 @@ def read_margin_log(path, margins, margin_file):
     verdict = None
     header_seen = False
     for line in lines:
-        if re.match(r"^stage\s+endpoints\s+unmatched\s+margin ps\s+worst loss\s+rule loss\s+settled\s+escapes"
-                    r"\s+endpoint of the worst loss$", line):
+        if re.match(r"^stage\s+endpoints\s+unmatched\s+margin ps\s+worst loss\s+rule loss\s+counted\s+settled"
+                    r"\s+escapes\s+endpoint of the worst loss, of the rule loss$", line):
             header_seen = True
             continue
         if line.startswith(("PASS ", "FAIL ")):
@@ -350,13 +351,14 @@ def read_margin_log(path, margins, margin_file):
             if match.group(1) == "margin_escapes":
                 escapes_figure = int(float(match.group(2)))
             continue
-        match = re.match(rf"^(\S+)\s+(\d+)\s+(\d+)\s+{NUMBER}\s+{NUMBER} ps\s+{NUMBER} ps\s+(yes|no)"
-                         r"\s+(\d+)\s+(\S+)$", line)
+        match = re.match(rf"^(\S+)\s+(\d+)\s+(\d+)\s+{NUMBER}\s+{NUMBER} ps\s+{NUMBER} ps\s+(\d+)\s+(yes|no)"
+                         r"\s+(\d+)\s+(\S+), (\S+)$", line)
         if not match:
             raise TableError(f"unread line in {path}: {line}")
-        stage, endpoints, unmatched, margin, loss, rule_loss, settled, escapes, endpoint = match.groups()
+        (stage, endpoints, unmatched, margin, loss, rule_loss, counted, settled, escapes, endpoint,
+         rule_endpoint) = match.groups()
         stages[stage] = StageResult(int(endpoints), int(unmatched), float(margin), float(loss), float(rule_loss),
-                                    settled == "yes", int(escapes), endpoint)
+                                    int(counted), settled == "yes", int(escapes), endpoint, rule_endpoint)
     if not header_seen or not stages:
         raise TableError(f"{path} holds no stage comparison")
     if verdict is None:
@@ -423,30 +425,33 @@ def margins_include(options, name):
     near = [row for row, _, result in rows if result is not None and row != RULE_ALL_ENDPOINTS]
     lines += paragraph(
         "By the rule of \"Commit unit: specification\", section 10.2, the rule loss is the worst loss of "
-        f"every endpoint at {RULE_ALL_ENDPOINTS}, and of the endpoints left with less than {NEAR_PS:g} ps "
-        f"after extraction at the {names(near)} stages. A margin has settled when its rule loss lies within "
-        f"{TOLERANCE_SHARE:.0%} or {TOLERANCE_PS:g} ps of it, whichever is larger.") + [""]
+        f"every endpoint at {RULE_ALL_ENDPOINTS}, and at the {names(near)} stages the {RULE_PERCENTILE}th "
+        f"percentile of the losses of the endpoints left with less than {NEAR_PS:g} ps after extraction "
+        "whose worst path holds logic and no hold buffer (counted). A margin has settled when its rule loss "
+        f"lies within {TOLERANCE_SHARE:.0%} or {TOLERANCE_PS:g} ps of it, whichever is larger.") + [""]
 
     body = []
     notes = []
     for row, (margin, aim, hold), result in rows:
         cells = [row, f"{margin:g}", f"{aim:g}", "none" if hold is None else f"{hold:g}"]
         if result is None:
-            body.append(cells + ["", "", "", "", "", ECO_NOTE])
+            body.append(cells + ["", "", "", "", "", "", ECO_NOTE])
             continue
         note = ""
         if SRAM_PIN.search(result.endpoint):
             note = "estimate, ends at an SRAM"
             notes.append(row)
         body.append(cells + [f"{result.endpoints:,}", f"{result.loss:.1f}", f"{result.rule_loss:.1f}",
-                             "yes" if result.settled else "no", str(result.escapes), note])
+                             f"{result.counted:,}", "yes" if result.settled else "no", str(result.escapes), note])
     lines += table(["Stage", "Setup margin (ps)", "Repair aim (ps)", "Hold margin (ps)", "Endpoints",
-                    "Worst loss (ps)", "Rule loss (ps)", "Settled", "Escapes", "Note"], body)
+                    "Worst loss (ps)", "Rule loss (ps)", "Counted", "Settled", "Escapes", "Note"], body)
 
     measured_rows = [(row, result) for row, _, result in rows if result is not None]
-    lines += [""] + paragraph("The endpoint of the worst loss at each measured stage is given in the table below.")
+    lines += [""] + paragraph("The endpoints of the worst loss and of the rule loss at each measured stage "
+                              "are given in the table below.")
     lines += [""]
-    lines += table(["Stage", "Endpoint"], [[row, f"``{result.endpoint}``"] for row, result in measured_rows])
+    lines += table(["Stage", "Endpoint of the worst loss", "Endpoint of the rule loss"],
+                   [[row, f"``{result.endpoint}``", f"``{result.rule_endpoint}``"] for row, result in measured_rows])
 
     # Verdict, on escapes and settling at every measured stage
     escapes = [(row, result.escapes) for row, result in measured_rows if result.escapes]

@@ -63,6 +63,13 @@ margins-b        2026-12-21 working global rte +84.2    0        +9.1  n/a      
 run-c            2026-12-21 working global rte +79.5    0        +9.1  n/a      n/a   n/a        release-1.2.rst
 margins-d        2026-12-21 working global rte +113.6   0        +11.1 n/a      n/a   n/a        release-1.2.rst
 whole-2          2026-12-21 35b9c16 sign-off   +103.7   0        +8.2  0        0     6,347.0    release-1.2.rst
+depth-1          2026-12-21 working clock tree +110.0   0        +10.4 n/a      n/a   n/a        release-1.2.rst
+depth-2          2026-12-21 working ECO        +91.8    0        +10.7 n/a      n/a   6,226.0    release-1.2.rst
+depth-3          2026-12-21 working ECO        +115.2   0        +10.8 n/a      n/a   6,210.5    release-1.2.rst
+depth-4          2026-12-21 working ECO        +88.1    0        +11.6 n/a      n/a   6,251.6    release-1.2.rst
+depth-5          2026-12-21 working ECO        +89.0    0        +10.7 n/a      n/a   6,238.7    release-1.2.rst
+depth-6          2026-12-21 working ECO        +99.5    0        +11.9 n/a      n/a   6,246.6    release-1.2.rst
+depth-7          2026-12-21 working ECO        +104.3   0        +10.5 n/a      n/a   6,197.5    release-1.2.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
