@@ -1150,10 +1150,14 @@ hundreds of picoseconds. The rule is restated in section 10.2, and each
 stage repairs to its margin plus the setup target of 30 ps. The margins
 were taken by the rule from the previous complete run: 221, 201, 62 and
 26 ps from release 1.0 for the trial, and 204, 187, 46 and 41 ps from
-check run ``margins-d`` for release 1.2, with the layer RC table derived
-again with via resistance (section 10.1). Synthesis of release 1.2 gives
-36,650 cells with these margins, against 36,881 for release 1.0 and
-37,110 for release 1.1's patched netlist.
+check run ``margins-d`` for ``whole-2``, with the layer RC table derived
+again with via resistance (section 10.1). Neither settled. Release 1.2
+uses 179, 187, 62 and 42 ps, reached over check runs ``depth-2`` to
+``depth-6`` and held by the rule as restated in section 10.2, by which
+check run ``depth-7`` settled (section 10.2). Synthesis of release 1.2
+gives 36,461 cells with these margins (12,111.3 um2 with the SRAMs by
+the synthesis report), against 36,881 for release 1.0 and 37,110 for
+release 1.1's patched netlist.
 
 **Decap.** The layout is filled with decap before detailed routing and
 with metal-free fill after it, as release 1.0 was, and the area census
