@@ -16,12 +16,14 @@ runs at 900 MHz (1.111 ns) and ``hclk`` at 400 MHz (2.5 ns), in the modes
 pins are on M9. Ports and behaviour are given in "Commit unit: interface",
 and sizes, floorplan and timing budgets in "Commit unit: specification".
 
-This datasheet is of release 1.1, the functional ECO on release 1.0
-("Commit unit: specification", section 13). Release 1.1 holds an interrupt
-off while a fault or restart completion to the head is on its way to the
-head's status ("Commit unit: interface", section 3.1.1), and changes no
-port, pin, outline, grid or clock tree. Tables drawn from a release 1.0
-run say so.
+This datasheet is of release 1.2, which keeps the function, pins, outline
+and supply grid of release 1.1 and recovers area and power through its
+clock schedule, scan order and stage margins ("Commit unit:
+specification", section 14). Release 1.1 was the functional ECO on
+release 1.0 (section 13 there), which holds an interrupt off while a fault
+or restart completion to the head is on its way to the head's status
+("Commit unit: interface", section 3.1.1); release 1.2 builds that change
+from its RTL. Tables drawn from an earlier run say so.
 
 This datasheet gathers what the parent needs besides those documents: the
 hand-off views, the technology set-up of the flow, the layer RC table, the
@@ -31,12 +33,14 @@ the run that made it.
 2 Views
 =======
 
-The hand-off views of release 1.1 were written by ``make views`` at
-``14dc83c`` into ``build/cmt-1.1/views/`` from the final database of the
-ECO, and each was read back. From ``d10c21a`` on, the same target writes
-the views of the block that main builds into ``build/cmt/views/``. The
-views are build results and are not kept in the repository. The views are listed
-in the table below. Their content, their assumptions and the read-back
+The hand-off views of release 1.2 were written by ``make views`` from the
+final database of the whole run ``whole-3``, in its clean clone at
+``d77ab62``, whose design, flow and constraints the release commit keeps,
+and each was read back. The views of release 1.1 were written by the same
+target at ``14dc83c`` from the final database of its ECO. ``make views``
+writes the views of the block that main builds into ``build/cmt/views/``.
+The views are build results and are not kept in the repository. They are
+listed in the table below. Their content, their assumptions and the read-back
 rules are given in "Commit unit: integration", section 2.
 
 ================ =================== ========================= ====================

@@ -15,14 +15,18 @@ as one hardened, flat block on ASAP7 with its supply pins on M9. Its ports,
 registers and behaviour are given in "Commit unit: interface", and its sizes,
 floorplan and timing budgets in "Commit unit: specification".
 
-These notes and the views are of release 1.1, a functional ECO on the
-routed release 1.0 block ("Commit unit: specification", section 13). At
-the interface it changes only when an interrupt is taken: a completion
+These notes and the views are of release 1.2, a new layout of release
+1.1's function from its RTL with the pins, outline and supply grid of
+release 1.1 (section 8, and "Commit unit: specification", section 14).
+Release 1.1 was a functional ECO on the routed release 1.0 block
+("Commit unit: specification", section 13). At the interface it changes
+only when an interrupt is taken: a completion
 that marks the head faulting or serializing holds the interrupt off while
 it is on its way to the head ("Commit unit: interface", section 3.1.1).
 The ports, pins, outline, supply grid and clock tree are those of release
 1.0, and every release 1.0 cell keeps its place, so a parent floorplanned
-around release 1.0 takes release 1.1 unchanged. The completion inputs
+around release 1.0 takes release 1.1 unchanged, and release 1.2 with new
+timing views. The completion inputs
 ``cp_valid``, ``cp_thread``, ``cp_index``, ``cp_fault`` and ``cp_restart``
 now also reach the interrupt decision in the cycle they arrive, inside
 their budget of section 9.1 of the specification.
@@ -30,12 +34,13 @@ their budget of section 9.1 of the specification.
 2 Views
 =======
 
-The views described here are those of release 1.1, which ``make views``
-wrote in ``build/cmt-1.1/views/`` at ``14dc83c`` from the final database
-of the ECO. From ``d10c21a`` on, the same target writes the views of the
-block that main builds, the release 1.2 candidate, in ``build/cmt/views/``
-(section 7). Each view is read back in the session that writes it, and the
-target fails if one cannot be read. The views are build results and are
+The views described here are those of release 1.2, which ``make views``
+wrote in ``build/cmt/views/`` from the final database of the whole run
+``whole-3``, in its clean clone at ``d77ab62``, whose design, flow and
+constraints the release commit keeps. Those of release 1.1 were written by
+the same target at ``14dc83c`` in ``build/cmt-1.1/views/``. Each view is
+read back in the session that writes it, and the target fails if one
+cannot be read. The views are build results and are
 not kept in the repository.
 
 2.1 Files
@@ -201,10 +206,12 @@ registers against it. The block meets hold at its inputs with a minimum
 external delay of 0. In scan shift both clocks run at 100 MHz.
 
 Timed flat at the parent, hold inside a block can read 4 to 6 ps worse
-than in the block alone. The block's hold repair therefore aims 9 ps past
-zero at its last stage, 6 ps more than the block itself needs. The whole
-run of release 1.1 gives +10.5 ps at FF in both modes
-(``runs/release-1.1.rst``), against +10.7 ps for release 1.0.
+than in the block alone. The block's hold repair therefore aims 8 ps past
+zero at its last stage (12 and 9 ps at the clock tree and global route
+stages), which covers that allowance of 6 ps with 2 ps to spare. The whole
+run of release 1.2 gives +10.1 ps at FF in both modes (``whole-3``,
+``runs/release-1.2.rst``), against +10.5 ps for release 1.1 and +10.7 ps
+for release 1.0.
 
 4 Resets
 ========
@@ -252,12 +259,15 @@ to the cells. The drops of the levels of a hierarchy add, so the limit is
 divided between them, and the block takes half of it, 1.0% (7 mV), from its
 feed points. The block's drop is given in the table below for the feed
 points at 20 um per net and, for a sparser parent, at 40 um per net
-(``make ir-feed40`` for release 1.0 and ``make eco-feed40`` for release
-1.1).
+(``make ir-feed40``, at release 1.1's commit ``make eco-feed40``).
 
 ====================================== ============ ============
 Feed points                            VDD          VSS
 ====================================== ============ ============
+20 um per net, release 1.2             0.86%        0.76%
+(``whole-3``)
+40 um per net, release 1.2             1.13%        0.78%
+(``whole-3-f40``)
 20 um per net, release 1.1             0.94%        0.90%
 (``release-1.1``)
 40 um per net, release 1.1             1.20%        0.90%
@@ -268,16 +278,18 @@ Feed points                            VDD          VSS
 (``release-feed40``)
 ====================================== ============ ============
 
-At 40 um the SRAMs drop up to 0.58% (checkpoint) and 0.78% (payload),
-against 0.35% and 0.62% at 20 um. At 40 um the worst cell is an input
-buffer behind the north ports, where the hold buffers of the inputs crowd
-the rows. At 20 um that row is within 0.01 mV of the worst cell on VDD, an
-SRAM clock buffer in the payload channel, and sets the figure on VSS.
+For release 1.2, at 40 um the SRAMs drop up to 0.56% (checkpoint) and
+0.68% (payload) on VDD, against 0.31% and 0.62% at 20 um. The worst cell
+on VDD is an SRAM clock buffer at both pitches: one of the checkpoint
+SRAMs' in the north channel at 40 um, one of the payload SRAMs' in the
+west channel at 20 um. On VSS the worst cell lies in the row behind the
+north input ports at both pitches (the drop map of ``flow/ir_map.py``,
+which ``make ir-map`` and ``make ir-feed40`` print).
 
 At 20 um per net the block stays within its share on both nets, so the
-chip grid is left 1.06% on VDD and 1.11% on VSS from its bumps to the
+chip grid is left 1.14% on VDD and 1.24% on VSS from its bumps to the
 feed points. A parent with straps at 40 um per net takes the block to
-1.19% on VDD, over its share, and leaves the chip grid 0.81%. All these
+1.13% on VDD, over its share, and leaves the chip grid 0.87%. All these
 figures rest on the SRAMs' abstract models and are estimates.
 
 6 Scan
@@ -351,25 +363,39 @@ assertions can be reused at the parent.
        clears the thread's interrupt enable, which software sets again
        after reading the trap record.
 
-7 Release 1.2 candidate
-=======================
+8 Release 1.2
+=============
 
-Release 1.2 is not released, and release 1.1 is the block to integrate.
-What the candidate changes for integration is given below, from the whole
-run ``whole-2`` (runs/release-1.2.rst).
+Release 1.2 is a new layout of release 1.1's function, made from its RTL
+(runs/release-1.2.rst). What it changes for integration is given below,
+from the whole run ``whole-3`` and its views.
 
-- Pins, outline and supply pins are those of release 1.1. The floorplan
-  places every signal pin from a table written from release 1.1's final
-  DEF (``doc/pins_1.1.csv``), and a check fails on any difference.
-- The SRAM clock pins hang on a branch of their own from the root buffer
-  and lead the registers' mean clock arrival (25 to 33 ps at SS on
-  ``whole-2``). The port registers stay within the clocks bar of sign-off,
-  and the port budgets count from the registers' mean as before, so no
-  port register schedule changes for the parent.
-- The clock insertion delay to the registers was 243.3 ps at SS by the
-  skew check on ``whole-2``, against 246.2 ps for release 1.1. The parent
-  balances against the timing views of the release that it takes.
-- Hold at FF is +8.2 ps at sign-off in both modes, against +10.5 ps for
-  release 1.1, so a parent whose flat timing reads hold inside the block
-  up to 6 ps worse keeps 2.2 ps.
-- The drop was 0.79% on VDD and 0.66% on VSS at the 20 um feed pitch.
+- Pins: none. The outline, the signal pins' names, shapes, positions,
+  layers and order, and the supply pins are those of release 1.1. The
+  floorplan places every signal pin from a table written from release
+  1.1's final DEF (``doc/pins_1.1.csv``), and ``make check-pins`` fails on
+  any difference; it passed on ``whole-3`` (1,919 pins).
+- Timing views: written again, since every cell and wire is new. The
+  parent replaces release 1.1's ``cmt.lef``, netlists, ``cmt.spef``, both
+  mode constraints and the three timing models together, and balances
+  against the new models.
+- Clock schedule: the clock insertion delay to the registers is 261.7 ps
+  at SS, 197.1 ps at TT and 161.6 ps at FF by the skew check on
+  ``whole-3``, against 246.2 ps at SS for release 1.1, with a register
+  skew of 29.6, 25.6 and 24.1 ps. The SRAM clock pins hang on a branch of
+  their own from the root buffer, and the registers' side of the root net
+  has one more buffer stage (specification, section 14.2), so the SRAM
+  clocks lead the registers' mean arrival by 73.3 to 85.3 ps at SS, 54.0
+  to 62.0 ps at TT and 43.8 to 49.7 ps at FF. The SRAMs are inside the
+  block and have no port, so the lead is not seen at the pins. The port
+  registers stay within the clocks bar of sign-off and the port budgets
+  count from the registers' mean arrival as before, so no port register
+  schedule changes for the parent.
+- Hold: +10.1 ps at FF and +31.2 ps at SS in both modes at sign-off,
+  against +10.5 ps and +29.2 ps for release 1.1, so a parent whose flat
+  timing reads hold inside the block up to 6 ps worse keeps 4.1 ps.
+- Power: 62.525 mW at TT with the workload's activity by sign-off,
+  against 63.71 mW for release 1.1. The standard cells take 14.34 mW
+  against 15.53 mW, and the SRAMs' figures are unchanged.
+- Drop: 0.86% on VDD and 0.76% on VSS at 20 um per net, and 1.13% and
+  0.78% at 40 um per net (section 5).
