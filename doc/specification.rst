@@ -1094,7 +1094,10 @@ delay to their insertion, and it takes load off the root net, which
 brings the SRAM branch earlier too. On ``whole-2``'s placement one stage
 raised the lead from 27 to 34 ps to 71 to 80 ps at SS, and the SRAM
 inputs' hold buffers at the tree stage fell from 1,257 to none (check run
-``depth-1``). The skew check holds the lead to 30 to 130 ps at SS, TT and
+``depth-1``). On release 1.2's netlist one stage was added, and the
+whole run ``whole-3`` measured a lead of 73.3 to 85.3 ps at SS, 54.0 to
+62.0 ps at TT and 43.8 to 49.7 ps at FF after extraction, with no hold
+buffer at an SRAM input and the worst SRAM input setup at SS +196.7 ps. The skew check holds the lead to 30 to 130 ps at SS, TT and
 FF (section 14.3): the lower bound serves the SRAM inputs' hold, judged at
 FF, and the upper bound their setup, judged at SS. The trial's
 macro buffers were ``BUFx12f`` 1 um from the macro, and drew the worst
@@ -1180,7 +1183,9 @@ SRAM clock buffers 8          1.4       10           2.7
 standard cells     49,500     6,537.4   45,207       6,175.4
 ================== ========== ========= ============ ===========
 
-Areas are in um2.
+Areas are in um2. Release 1.2 as built (whole run ``whole-3``) has
+44,929 standard cells and 6,197.5 um2, with 3,649 hold buffers (328.2
+um2); its classes are given in the run record, section 5.
 
 14.3 Targets
 ------------
