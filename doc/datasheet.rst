@@ -35,8 +35,8 @@ the run that made it.
 
 The hand-off views of release 1.2 were written by ``make views`` from the
 final database of the whole run ``whole-3``, in its clean clone at
-``d77ab62``, whose design, flow and constraints the release commit keeps,
-and each was read back. The views of release 1.1 were written by the same
+``d77ab62``, whose design, flow and constraints release 1.2's commit
+``53ba578`` keeps, and each was read back. The views of release 1.1 were written by the same
 target at ``14dc83c`` from the final database of its ECO. ``make views``
 writes the views of the block that main builds into ``build/cmt/views/``.
 The views are build results and are not kept in the repository. They are

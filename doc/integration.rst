@@ -37,11 +37,11 @@ their budget of section 9.1 of the specification.
 The views described here are those of release 1.2, which ``make views``
 wrote in ``build/cmt/views/`` from the final database of the whole run
 ``whole-3``, in its clean clone at ``d77ab62``, whose design, flow and
-constraints the release commit keeps. Those of release 1.1 were written by
-the same target at ``14dc83c`` in ``build/cmt-1.1/views/``. Each view is
-read back in the session that writes it, and the target fails if one
-cannot be read. The views are build results and are
-not kept in the repository.
+constraints release 1.2's commit ``53ba578`` keeps. Those of release 1.1
+were written by the same target at ``14dc83c`` in
+``build/cmt-1.1/views/``. Each view is read back in the session that
+writes it, and the target fails if one cannot be read. The views are
+build results and are not kept in the repository.
 
 2.1 Files
 ---------

@@ -29,7 +29,8 @@ The release run ``whole-3-bars`` runs ``signoff run signoff/cmt.toml
 to ``d77ab62``, which changes no design, flow or constraint file. It runs
 in a clean clone of that commit beside the main checkout, where the
 lock check finds the lock, with its build folder linked to ``whole-3``'s
-build. The verdicts are given in the table below.
+build. Release 1.2 is commit ``53ba578``. The verdicts are given in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +57,14 @@ build. The verdicts are given in the table below.
      - none; every project check passed, and each bad case failed for its
        reason
    * - ``whole-3-bars``
-     - the record of ``whole-3``
-     - not yet run at that commit
-     - \-
+     - ``53ba578``
+     - PASS, 29 passed, 5 not applicable
+     - none
 
-``whole-1`` took 53 minutes of sign-off, ``whole-2`` 111 and ``whole-3``
-76, most of it in the clock and constraint audit at SS; the flow
-from synthesis to GDS took 2 minutes in ``whole-3``. The project's checks
+``whole-1`` took 53 minutes of sign-off, ``whole-2`` 111, ``whole-3`` 76
+and ``whole-3-bars`` 75, most of it in the clock and constraint audit at
+SS. In ``whole-3`` the flow from synthesis to GDS took about 3 minutes,
+and the whole make 96. The project's checks
 of ``whole-2`` ran from ``1f3dbd6``, which changes only checks and
 documents after ``35b9c16``, on the same build. Those of ``whole-3``
 (``make -k checks path-report path-report-limits-bad``) ran in a second
@@ -525,9 +527,9 @@ hold-buffer census checks.
 9 Open
 ======
 
-Every target of release 1.2 is met on ``whole-3`` (README, section
-"Release 1.2"). What stays open is listed among the README's known
-weaknesses: the margin rule's bound and percentile were chosen on the
+Release 1.2 is made at ``53ba578``, and every target of release 1.2 is
+met on ``whole-3`` (README, section "Release 1.2"). What stays open is
+listed among the README's known weaknesses: the margin rule's bound and percentile were chosen on the
 check runs that it settles, and ``whole-3`` repeats one of them; the SRAM
 lead is measured and corrected after the tree is built rather than
 planned before it; the ECO stage repairs only negative slack (review
@@ -535,4 +537,4 @@ finding R12-04); the SRAM views' derate does not reach their setup and
 hold checks (R12-07); and the input ports still take 2.7 hold buffers an
 endpoint at FF. Sign-off's lock check found no lock beside ``whole-3``'s
 clone, which stood outside the project's own folder, and was not
-applicable there; ``signoff lock`` passed in the main checkout.
+applicable there; it passed in ``whole-3-bars``.

@@ -72,6 +72,7 @@ depth-6          2026-12-21 working ECO        +99.5    0        +11.9 n/a      
 depth-7          2026-12-21 working ECO        +104.3   0        +10.5 n/a      n/a   6,197.5    release-1.2.rst
 whole-3          2026-12-21 d77ab62 sign-off   +103.8   0        +10.1 0        0     6,197.5    release-1.2.rst
 whole-3-f40      2026-12-21 d77ab62 sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.2.rst
+whole-3-bars     2026-12-21 53ba578 sign-off   +103.8   0        +10.1 0        0     6,197.5    release-1.2.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs

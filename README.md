@@ -34,10 +34,17 @@ clock schedule and margins, at the function, pins and outline of release
 1.1 ("Commit unit: specification", section 14). It is a new layout from the
 RTL of release 1.1, folded into the sources at `18848f5`.
 
-Its whole run `whole-3` gave SIGNOFF PASS, and every project check
-passed on its build. The release run follows at the commit that records
-`whole-3`'s figures in `runs/signoff.csv`; until it passes, release 1.1
-stays the signed-off release.
+Release 1.2 is commit `53ba578`. It is **signed off**: the whole run
+`whole-3` (`make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
+`d77ab62`, whose design, flow and constraints `53ba578` keeps) gave SIGNOFF
+PASS in both modes at every corner with all 11 goals met, every one of the
+project's own checks passed on its build, and the release run
+`whole-3-bars` (`signoff run signoff/cmt.toml --release` at `53ba578`, on
+the build of `whole-3`) gave SIGNOFF PASS with 29 checks passed and 5 not
+applicable, every release bar, the lock check passed and the record check
+holding all 15 figures of `cmt` to the committed `runs/signoff.csv`. Release 1.2 replaces release 1.1 as the block to
+integrate; its views and what changed for the parent are given in
+[doc/integration.rst](doc/integration.rst), section 8.
 
 The plan gives the SRAM clocks a branch of their own from the root buffer
 and, while the SRAM clocks lead the registers by less than 65 ps at SS, one
@@ -130,11 +137,13 @@ Each release is rebuilt from its own commit, in a clean clone:
 | Release | Commit | Command |
 |---|---|---|
 | 1.0 | `bb65b0e` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
+| 1.2 | `53ba578` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
 | 1.1 | `4b8c3ba` | `make eco-final`, then `signoff run signoff/cmt_eco.toml --release --out build/signoff-release`; the project's checks on it with `make eco-checks` at `fee867b`, whose rule no longer reaches release 1.0's stages with the patched RTL |
 
 The lock that sign-off compares now holds release 1.1's bench and model at
-their own paths, which those commits keep only in the patch. Beside the
-current lock the lock check therefore fails at both commits (`signoff run
+their own paths, which the commits of releases 1.0 and 1.1 keep only in
+the patch. Beside the current lock the lock check therefore fails at
+those two commits, and passes at release 1.2's (`signoff run
 --only lock`, run at `bb65b0e` and `4b8c3ba`), and it is the only check
 that reads the lock.
 
