@@ -61,6 +61,51 @@ table below.
      - PASS, 29 passed, 5 not applicable
      - none
 
+The verdict lines of ``whole-3-bars``, as sign-off printed them, are
+given below, and the goals of the release 1.2 targets after them, summed up
+from its ``report.json``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  macros       11 of 11 items passed, 101 s
+   PASS  crossings    7 of 7 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  parasitics   3 of 3 items passed, 328 s
+   PASS  electrical   13 of 13 items passed, 328 s
+   PASS  slack        42 of 42 items passed, 332 s
+   PASS  corners      11 of 11 items passed, 332 s
+   PASS  lvs          7 of 7 items passed, 371 s
+   PASS  rtl          6 of 6 items passed, 883 s
+   PASS  routing      6 of 6 items passed, 918 s
+   PASS  bench        16 of 16 items passed, 993 s
+   PASS  coverage     3 of 3 items passed, 1064 s
+   PASS  drc          3 of 3 items passed, 1138 s
+   PASS  gatesim      24 of 24 items passed, 1231 s
+   PASS  power        4 of 4 items passed, 1236 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   PASS  ir           2 of 2 items passed, 1329 s
+   PASS  clocks       16 of 16 items passed, 4523 s
+   PASS  exceptions   3 of 3 items passed, 4523 s
+   PASS  constrained  19 of 19 items passed, 4523 s
+   PASS  sdc          23 of 23 items passed, 4525 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cmt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   goals: cell_area_um2 6197.5 (at most 6300), power_mw 62.525 (at most 63),
+   setup_slack_func_SS_ns 0.10376 (at least 0.03), hold_slack_func_FF_ns and
+   hold_slack_shift_FF_ns 0.010084, hold_slack_func_SS_ns and
+   hold_slack_shift_SS_ns 0.031174 (each at least 0.006)
+
 ``whole-1`` took 53 minutes of sign-off, ``whole-2`` 111, ``whole-3`` 76
 and ``whole-3-bars`` 75, most of it in the clock and constraint audit at
 SS. In ``whole-3`` the flow from synthesis to GDS took about 3 minutes,
