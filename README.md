@@ -374,6 +374,7 @@ Other targets:
 | `make routed-picture` | draws `doc/layout_routed.png` from the final DEF |
 | `make signoff SIGNOFF_ARGS=--record` | the whole run, writing its figures to `runs/signoff.csv` |
 | `make -f tb/bench.mk bench-384` | the fill and random runs at 384 entries |
+| `make -f tests/probes/probes.mk probes` | port timing probes outside the test command: inputs after a core reset, the ERROR window after a short core reset, recovery latency, the drain window and the interrupt sample ([runs/port-probes.rst](runs/port-probes.rst)) |
 
 A release takes two runs in one clean clone. `make -k signoff
 SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, which is committed, and
