@@ -207,9 +207,9 @@ The six cases are listed in the table below.
        unknown map, and the first branch to retire releases a slot that
        does not exist.
      - high
-     - Settled in the interface. Rename writes its reset map into a slot of
-       each thread before the thread's first group, and the first branch
-       to retire releases it.
+     - Settled in the interface (section 2.3). Rename writes its reset map
+       into a slot of each thread, and the first branch to retire releases
+       it.
      - core_reset, whose first part has a serializing entry, a fault and
        an interrupt in the first group after reset, and a check in every
        run that each entry names a slot written since reset.

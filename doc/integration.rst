@@ -219,10 +219,14 @@ for release 1.0.
 ``rst_core_n`` may be asserted at any time, asynchronously. Its release is
 synchronized inside the block. The functional flops take the reset
 synchronously, so ``clk_core`` must run while ``rst_core_n`` is low, for at
-least two cycles. ``hresetn`` is released synchronously to ``hclk`` by the
-fabric, within the AHB input budget, and the block uses it without a
-synchronizer. The first transfer may start in the first ``hclk`` cycle in
-which ``hresetn`` is high.
+least two cycles. The block takes inputs from the third ``clk_core`` edge
+after ``rst_core_n`` rises and ignores a valid-only input sampled at an
+earlier edge, so rename writes its reset snapshot in a cycle in which that
+thread's ``rn_disp_ready`` is high, no later than the cycle in which that
+thread's first group is taken ("Commit unit: interface", sections 1.2 and
+2.3). ``hresetn`` is released synchronously to ``hclk`` by the fabric, within
+the AHB input budget, and the block uses it without a synchronizer. The first
+transfer may start in the first ``hclk`` cycle in which ``hresetn`` is high.
 
 The two resets are independent. Either may be asserted alone, in
 mid-traffic, and they may be released in any order. While the core is in
@@ -339,10 +343,12 @@ assertions can be reused at the parent.
    * - execution clusters
      - A completion names its entry by thread and 8-bit index. A fault
        carries its cause and faulting address, and a serializing entry's
-       completion carries the restart PC.
+       completion carries the restart PC. A later completion to a faulting
+       or serializing entry carries the same address ("Commit unit:
+       interface", section 2.5).
    * - execution clusters
      - The redirect is also the thread's flush. No completion of a flushed
-       entry may arrive later than ``DRAIN`` cycles after the redirect. The
+       entry may arrive after the ``DRAIN``\ th cycle after the redirect. The
        block drops each completion of the thread in that window, but a
        later one would land on a reallocated entry.
    * - fetch
@@ -355,9 +361,10 @@ assertions can be reused at the parent.
        its line until software clears it at the source.
    * - AHB fabric
      - Only aligned word transfers are served, and others get the
-       two-cycle ERROR response, as do all transfers while the core is in
-       reset. ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not connected.
-       The slave holds ``ahb_hreadyout`` low while an access crosses.
+       two-cycle ERROR response, as do all transfers in the ERROR window
+       of a core reset ("Commit unit: interface", section 4.3).
+       ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not connected. The slave
+       holds ``ahb_hreadyout`` low while an access crosses.
    * - software
      - The 48-bit registers are written and read low half first. Each trap
        clears the thread's interrupt enable, which software sets again

@@ -44,10 +44,12 @@ the rising edge of ``hclk``. The two clocks are asynchronous to each other.
 
 A transfer on a valid/ready interface happens in a cycle in which both are
 high at the rising clock edge. Ports marked valid-only have no ready and are
-accepted in every cycle in which the unit is out of reset. Every output is
-driven straight from a flop. Every output valid is a one-cycle pulse for each
-event. The data outputs that belong to a valid change only with its pulse and
-hold their values until the next one. A core reset sets every ``rn_`` and
+accepted in every cycle in which the unit is out of reset. After a core reset
+the unit takes inputs from the third ``clk_core`` edge after ``rst_core_n``
+rises, and ignores a valid-only input sampled at an earlier edge. Every output
+is driven straight from a flop. Every output valid is a one-cycle pulse for
+each event. The data outputs that belong to a valid change only with its pulse
+and hold their values until the next one. A core reset sets every ``rn_`` and
 ``fr_`` output to 0, except ``rn_restore_map``, which is not reset and holds
 its value. An ``hclk`` reset sets ``ahb_hreadyout`` to 1, ``ahb_hresp`` to 0
 and ``ahb_hrdata`` to 0; ``ahb_hrdata`` then holds the data of the last read
@@ -113,15 +115,15 @@ which starts at 0 after a core reset and at the restore's resume entry after
 a recovery, and the unit allocates exactly that sequence. Slot ``s`` of a
 group taken with tail ``T`` becomes entry ``(T + s) mod ENTRIES``.
 
-Ready is registered and computed from flops alone. It drops in the cycle
-after the free entries of the thread, counting the groups already taken but
-not yet written, fall below what one more group may need. A thread's ready
-is held low from its recovery decision until ``DRAIN`` cycles after its
-redirect, and a group of that thread taken in that window is discarded.
-Ready is low during a core reset and rises no earlier than the second
-``clk_core`` edge after ``rst_core_n`` rises. A thread with all its entries
-free shows ready high within four cycles of leaving reset or the drain
-window. A group that rename offers while ready is low is not taken.
+Ready is registered and computed from flops alone. It drops in the cycle after
+the free entries of the thread, counting the groups already taken but not yet
+written, fall below what one more group may need. A thread's ready is held low
+from its recovery decision through the ``DRAIN``\ th cycle after its redirect,
+and a group of that thread taken in that window is discarded. Ready is low
+during a core reset and rises no earlier than the third ``clk_core`` edge
+after ``rst_core_n`` rises. A thread with all its entries free shows ready
+high within four cycles of leaving reset or the drain window. A group that
+rename offers while ready is low is not taken.
 
 2.3 Snapshot write (north)
 --------------------------
@@ -139,21 +141,21 @@ Port               Dir   Bits Description
 ================== ===== ==== ==========================================
 
 A snapshot write is taken in every cycle in which ``rn_ckpt_valid`` is high
-and the core is out of reset. It is written to the thread's snapshot slot
-``rn_ckpt_id`` within three cycles. A snapshot write and the restore read of
-a recovery of the same thread meet on one single-port memory: where they
-fall in the same cycle, the read wins and the write is dropped, because the
-write belongs to the path being flushed. Rename must not reuse a snapshot
-slot that an unretired entry still names.
+and the unit is out of reset (section 1.2). It is written to the thread's
+snapshot slot ``rn_ckpt_id`` within three cycles. A snapshot write and the
+restore read of a recovery of the same thread meet on one single-port memory:
+where they fall in the same cycle, the read wins and the write is dropped,
+because the write belongs to the path being flushed. Rename must not reuse a
+snapshot slot that an unretired entry still names.
 
 After a core reset the unit holds no snapshot, and a restore of a slot that
-was never written would return an unknown map. Rename therefore writes the
-map it holds after reset into a snapshot slot of each thread, no later than
-the cycle in which it offers that thread's first group, and every entry up
-to the thread's first checkpointed entry names that slot. This reset
-snapshot is live like any other: the first checkpointed entry of the thread
-to retire releases it (section 2.4), so the release count never frees a
-slot that was not written.
+was never written would return an unknown map. Rename therefore writes the map
+it holds after reset into a snapshot slot of each thread, in a cycle in which
+that thread's ``rn_disp_ready`` is high, no later than the cycle in which that
+thread's first group is taken, and every entry up to the thread's first
+checkpointed entry names that slot. This reset snapshot is live like any
+other: the first checkpointed entry of the thread to retire releases it
+(section 2.4), so the release count never frees a slot that was not written.
 
 2.4 Retire and restore (north)
 ------------------------------
@@ -218,15 +220,18 @@ A completion marks its entry done. With ``cp_fault`` it also marks the
 entry faulting, and with ``cp_restart`` it marks it serializing. Where both
 are set, the fault takes effect and the restart is ignored. The address of
 a completion to an entry that is faulting or serializing after the
-completion is the fault address or restart PC of that entry.
+completion is the fault address or restart PC of that entry. A completion
+to an entry that is already faulting or serializing replaces its recorded
+fault address or restart PC, so it must carry the same one, and the
+recorded cause changes only with ``cp_fault``.
 
-The unit drops a completion to an index that is not allocated in its
-thread, and every completion of a thread from its recovery decision until
-``DRAIN`` cycles after its redirect. Where two ports complete the same entry
-in one cycle, the status bits are the OR of both, and the entry's recorded
-cause and address are those of the lower-numbered port among those that
-set a fault (else among those that set a restart). A completion to an entry
-that is already done sets the bits it carries again.
+The unit drops a completion to an index that is not allocated in its thread,
+and every completion of a thread from its recovery decision through the
+``DRAIN``\ th cycle after its redirect. Where two ports complete the same
+entry in one cycle, the status bits are the OR of both, and the entry's
+recorded cause and address are those of the lower-numbered port among those
+that set a fault (else among those that set a restart). A completion to an
+entry that is already done sets the bits it carries again.
 
 2.6 Redirect and interrupts (west)
 ----------------------------------
@@ -247,16 +252,17 @@ restart PC for a serialize recovery. The trap vector is the thread's vector
 base plus the trap cause times 64 bytes, modulo 2^48. Fault causes are 0 to
 63 (the completion's cause). The cause of interrupt line ``n`` is ``64 + n``.
 
-Interrupt lines are levels, sampled every cycle. A line is pending while it
-is high, and the device holds it until software clears it at the source.
-The unit latches no request: ``IRQ_PENDING`` shows the lines as last
-sampled, and there is no pending bit for the unit or software to clear.
-Taking an interrupt clears the thread's interrupt enable (section 5.3), so
-a line that is still high is not taken again until software sets the
-enable. The handler clears the source before it sets the enable, and a
-line still high at that point is taken again. A pulse that falls before it
-is taken, while its line is masked, the enable is 0, the head or a
-completion on its way to the head holds it off (section 3.1.1) or a
+Interrupt lines are levels, sampled every cycle. The interrupt decision of
+cycle ``n`` reads the lines, ``IRQ_MASK`` and ``IRQ_ENABLE`` as they were in
+cycle ``n - 1``. A line is pending while it is high, and the device holds it
+until software clears it at the source. The unit latches no request:
+``IRQ_PENDING`` shows the lines as last sampled, and there is no pending bit
+for the unit or software to clear. Taking an interrupt clears the thread's
+interrupt enable (section 5.3), so a line that is still high is not taken
+again until software sets the enable. The handler clears the source before it
+sets the enable, and a line still high at that point is taken again. A pulse
+that falls before it is taken, while its line is masked, the enable is 0, the
+head or a completion on its way to the head holds it off (section 3.1.1) or a
 recovery is in progress, is lost, so a pulse source is not supported.
 
 3 Recovery
@@ -411,18 +417,18 @@ There is one restore bus. Restores go out in order of decision, and thread 0
 goes first when both threads decide in the same cycle. The redirect of a
 recovery always comes in the same cycle as its restore.
 
-The recovery latency is counted from the later of two cycles: the cycle
-after the retire pulse that reports the last entry older than the causing
-entry (or the decision cycle of a previous recovery, or reset release,
-where none is retired), and the cycle in which the faulting completion is
-at the south ports. It ends in the cycle in which ``rn_restore_valid`` and
+The recovery latency is counted from the later of two cycles: the cycle after
+the retire pulse that reports the last entry older than the causing entry (or
+the decision cycle of a previous recovery, or reset release, where none is
+retired), and the cycle in which the faulting completion is at the south
+ports. It ends in the cycle in which ``rn_restore_valid`` and
 ``fr_redirect_valid`` are high. Without contention for the restore bus, the
-latency is at most 6 cycles. Where the causing entry has been the thread's
-head for two cycles or more when its faulting completion is at the ports,
-the latency is exactly 5 cycles (counted with the completion's cycle as
-cycle 0, the restore comes in cycle 5). The latency of an interrupt is counted from the
-cycle in which its line rises or its conditions are all met, whichever is
-later, and is at most 8 cycles without contention.
+latency is at most 6 cycles. Where the causing entry is already the thread's
+head in the cycle before its faulting completion is at the ports, the latency
+without contention is exactly 5 cycles (counted with the completion's cycle as
+cycle 0, the restore comes in cycle 5). The latency of an interrupt is counted
+from the cycle in which its line rises or its conditions are all met,
+whichever is later, and is at most 8 cycles without contention.
 
 4 AHB-Lite slave (east)
 =======================
@@ -456,7 +462,9 @@ are high. IDLE and BUSY transfers get a zero-wait OKAY. A word transfer to
 a mapped, word-aligned address crosses to ``clk_core`` and back, and the
 slave holds ``ahb_hreadyout`` low during the crossing (typically 4 to 8
 ``hclk`` cycles). Writes take effect in ``clk_core`` in the order they are
-issued, and a read returns the value after every earlier write.
+issued, and a read returns the value after every earlier write. The slave
+drives ``ahb_hreadyout`` high and ``ahb_hresp`` low outside its own data
+phases.
 
 The slave answers with the two-cycle ERROR response (``ahb_hreadyout``
 low and ``ahb_hresp`` high, then both high) in these cases, without any
@@ -477,14 +485,15 @@ slave to idle and abandons a transfer in flight. Every core register keeps
 its value. A write in flight when ``hclk`` is reset lands whole or not at all.
 
 A core reset empties both threads, drops every output valid, holds
-``rn_disp_ready`` low, resets every core register to the value in the
-register map, and makes the slave answer ERROR. A read in flight when the
-core is reset returns ERROR, or OKAY with its value from before the reset.
-A write in flight lands whole or not at all. The slave answers ERROR from at
-most 4 ``hclk`` cycles after ``rst_core_n`` falls until at most 4
-``clk_core`` and 4 ``hclk`` cycles after ``rst_core_n`` rises, and OKAY from
-then on. The ``hclk`` side learns of a core reset through a synchronized
-copy and confirms it back, so a short reset pulse is never missed.
+``rn_disp_ready`` low, resets every core register to the value in the register
+map, and makes the slave answer ERROR. A read in flight when the core is reset
+returns ERROR, or OKAY with its value from before the reset. A write in flight
+lands whole or not at all. The slave answers ERROR from at most 4 ``hclk``
+cycles after ``rst_core_n`` falls until at most 4 ``clk_core`` and 4 ``hclk``
+cycles after ``rst_core_n`` rises, or 4 ``clk_core`` and 5 ``hclk`` cycles
+after it falls, whichever is later, and OKAY from then on. The ``hclk`` side
+learns of a core reset through a synchronized copy and confirms it back, so a
+short reset pulse is never missed.
 
 The crossing is a four-phase request and acknowledge handshake. A side
 leaving reset first waits for the other side's level to be low, so a reset

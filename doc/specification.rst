@@ -73,16 +73,18 @@ are taken at the typical corner (TT, 0.70 V).
 
 Each domain has its own active-low reset. ``rst_core_n`` is asynchronous. It
 enters a reset synchronizer (``reset_sync``) that asserts asynchronously and
-releases after two ``clk_core`` edges, and dispatch ready rises only after
-that release, so no transfer is taken while the core logic is in reset. In
-``test_mode`` the port bypasses the synchronizer. ``hresetn`` is released
-synchronously to ``hclk`` by the fabric, as AHB requires, so the ``hclk``
-domain takes it directly as its synchronous reset. A synchronizer on it
-would hold the slave in reset for two cycles in which the master may already
-start a transfer. The functional flops take their reset synchronously,
-because no ASAP7 scan flop has an asynchronous clear. Only the reset
-synchronizer flops have one, and they are the only flops outside the scan
-chains.
+releases after two ``clk_core`` edges. The unit takes inputs from the third
+``clk_core`` edge after ``rst_core_n`` rises, ignores a valid-only input
+sampled at an earlier edge, and raises dispatch ready no earlier than that
+edge, so no transfer is taken while the core logic is in reset ("Commit unit:
+interface", sections 1.2 and 2.2). In ``test_mode`` the port bypasses the
+synchronizer. ``hresetn`` is released synchronously to ``hclk`` by the fabric,
+as AHB requires, so the ``hclk`` domain takes it directly as its synchronous
+reset. A synchronizer on it would hold the slave in reset for two cycles in
+which the master may already start a transfer. The functional flops take their
+reset synchronously, because no ASAP7 scan flop has an asynchronous clear.
+Only the reset synchronizer flops have one, and they are the only flops
+outside the scan chains.
 
 A core reset alone empties both threads, drops the output valids, holds
 dispatch ready low and resets the core registers. The ``hclk`` side stays
@@ -177,17 +179,18 @@ Sizes follow the parameter ``ROB_ENTRIES`` (section 5).
 3.2 Dispatch and allocation
 ---------------------------
 
-North inputs are captured in the dispatch or snapshot input flops
-before use. A group taken in cycle n is therefore allocated in cycle n+1,
-and ready must count the group still held in the input flops. Ready of
-thread ``t`` is set for the next cycle only if its free count, less the
-group held in the input flops, less four more when ready is already high,
-is at least four. Ready is computed from flops alone and leaves the block
-straight from a flop. It drops in the cycle in which a recovery of the
-thread is decided and stays low through the drain window, and a group of
-that thread captured in that window is discarded. The unit returns no entry
-numbers. It allocates exactly the sequence that rename numbers with its own
-tail counter.
+North inputs are captured in the dispatch or snapshot input flops before use.
+A group taken in cycle n is therefore allocated in cycle n+1, and ready must
+count the group still held in the input flops. Ready of thread ``t`` is set
+for the next cycle only if its free count, less the group held in the input
+flops, less four more when ready is already high, is at least four. The free
+count already includes the entries of a retire pulse in the same cycle, since
+the occupancy flop takes the retire count a cycle before the pulse leaves its
+output flop. Ready is computed from flops alone and leaves the block straight
+from a flop. It drops in the cycle in which a recovery of the thread is
+decided and stays low through the drain window, and a group of that thread
+captured in that window is discarded. The unit returns no entry numbers. It
+allocates exactly the sequence that rename numbers with its own tail counter.
 
 3.3 Retirement and recovery decisions
 -------------------------------------
@@ -228,10 +231,10 @@ written, and it stays within the loop limit as counted.
 3.4 Recovery schedule
 ---------------------
 
-The loop limit and the way it is counted are given in
-"Commit unit: interface", section 3.3. The planned schedule for a fault at a
-head that has been in place for two cycles or more is given in the table
-below.
+The loop limit and the way it is counted are given in "Commit unit:
+interface", section 3.3. The planned schedule without contention, for a fault
+whose causing entry is already the thread's head in the cycle before its
+faulting completion is at the ports, is given in the table below.
 
 ===== =======================================================================
 Cycle Work
@@ -263,11 +266,13 @@ it belongs to the path being flushed. A dispatch group holds at most one
 checkpointed entry, because only one snapshot write per cycle fits the
 single-port SRAMs.
 
-No snapshot exists after a core reset until rename writes one. Rename
-writes its reset map into a slot of each thread before the thread's first
-group, and the entries before the first branch name it, so a fault,
-serialize or interrupt recovery on those entries restores a written map,
-and the first branch to retire releases a slot that exists.
+No snapshot exists after a core reset until rename writes one. Rename writes
+its reset map into a slot of each thread in a cycle in which that thread's
+ready is high, no later than the cycle in which the thread's first group is
+taken ("Commit unit: interface", section 2.3), and the entries before the
+first branch name it, so a fault, serialize or interrupt recovery on those
+entries restores a written map, and the first branch to retire releases a slot
+that exists.
 
 4 Memories
 ==========
@@ -814,7 +819,8 @@ given in the table below.
      - First, the reset snapshot cases. After a core reset, a thread's
        first group holds a serializing entry 1, a fault on entry 0, an
        interrupt taken on entry 0 or a branch in slot 2. Rename writes the
-       reset snapshot before that group or in the cycle that offers it. The
+       reset snapshot in a cycle in which the thread's ready is high,
+       before that group or in the cycle that offers it. The
        restored map equals the reset map, and the first branch to retire
        releases the reset slot. Then a core reset alone in mid-traffic,
        swept over ten phases of one register access, with registers and
