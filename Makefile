@@ -40,6 +40,7 @@ FINAL_FILES    ?=
 CI_CHECKS      ?=
 
 include checks/checks.mk
+include tests/tests.mk
 
 .PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants ci signoff signoff-run \
         clean FORCE

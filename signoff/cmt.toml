@@ -15,6 +15,18 @@ def   = "build/cmt/final/cmt.def"
 gds   = "build/cmt/final/cmt.gds"
 
 # ------------------------------------------------------------------------------
+#  Benches beside the testbench of design.json
+# ------------------------------------------------------------------------------
+
+# A second completion with a fault or a restart to a done entry in the cycle
+# before it would retire ("Commit unit: interface", sections 2.5 and 3.1.1)
+[[extra_bench]]
+top       = "completion_stop_tb"
+files     = ["model/fakeregfile_128x64.sv", "model/fakeram7_64x256.sv", "tests/completion_stop_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+episodes=20"]
+
+# ------------------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------------------
 

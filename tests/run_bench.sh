@@ -10,13 +10,15 @@ entries=""
 runs=""
 period=""
 simulator=""
-while getopts "e:r:p:s:" option; do
+extra=""
+while getopts "e:r:p:s:x:" option; do
   case "$option" in
     e) entries="$OPTARG" ;;
     r) runs="$OPTARG" ;;
     p) period="$OPTARG" ;;
     s) simulator="$OPTARG" ;;
-    *) echo "usage: $0 [-e ROB_ENTRIES] [-r 'PLUSARGS;PLUSARGS'] [-p PERIOD_NS] [-s 'SIMULATOR --top']" >&2; exit 2 ;;
+    x) extra="$OPTARG" ;;
+    *) echo "usage: $0 [-e ROB_ENTRIES] [-r 'PLUSARGS;PLUSARGS'] [-p PERIOD_NS] [-s 'SIMULATOR --top'] [-x EXTRA_BENCH_TOP]" >&2; exit 2 ;;
   esac
 done
 
@@ -32,9 +34,27 @@ bench_files=$(read_design "' '.join(d['bench']['files'])")
 bench_top=$(read_design "d['bench']['top']")
 timescale=$(read_design "d['bench'].get('timescale') or '1ns/1ps'")
 [ -n "$period" ] || period=$(read_design "d['clocks'][0]['period_ns']")
+
+# -x takes the bench, files and runs of an [[extra_bench]] of the sign-off
+# configuration instead of the testbench of design.json
+if [ -n "$extra" ]; then
+  read_extra() {
+    python3 -c "
+import sys, tomllib
+benches = [b for b in tomllib.load(open('signoff/cmt.toml', 'rb')).get('extra_bench', []) if b['top'] == '$extra']
+if len(benches) != 1:
+    sys.exit('no single [[extra_bench]] with top $extra in signoff/cmt.toml')
+b = benches[0]
+print($1)"
+  }
+  bench_top=$(read_extra "b['top']")
+  bench_files=$(read_extra "' '.join(b['files'])")
+  timescale=$(read_extra "b.get('timescale') or '1ns/1ps'")
+  [ -n "$runs" ] || runs=$(read_extra "';'.join(b['plusargs'])")
+fi
 [ -n "$runs" ] || runs=$(read_design "';'.join(d['bench']['plusargs'])")
 
-build=build/bench/${entries:-default}${simulator:+_four_state}
+build=build/bench/${entries:-default}${simulator:+_four_state}${extra:+_$extra}
 mkdir -p "$build/logs"
 
 # ----------------------------------------------------------------------------
