@@ -42,7 +42,7 @@ CI_CHECKS      ?=
 include checks/checks.mk
 include tests/tests.mk
 
-.PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants ci signoff signoff-run \
+.PHONY: all tech synth equiv equiv-placed early bench bench-checks mutants faults ci signoff signoff-run \
         clean FORCE
 
 all: synth
@@ -138,8 +138,15 @@ bench-checks:
 mutants:
 	signoff run $(CONFIG) --only $(MUTANT_CHECKS) -j $(BENCH_JOBS) --out $(BUILD)/mutants
 
-# Each rule writes files of its own, so CI runs these with make -j
+# The faults of the configuration, each planted in a copy of the project
+# and its build
+faults:
+	signoff run $(CONFIG) --only faults -j $(BENCH_JOBS) --out $(BUILD)/faults
+
+# Each rule writes files of its own, so CI runs these with make -j. The
+# faults copy the build folder, so they run once the rest has finished.
 ci: bench equiv $(if $(PLACED_NETLIST),equiv-placed) early $(CI_CHECKS)
+	$(MAKE) --no-print-directory faults
 
 # The whole run, then the project's own checks and the path report, which
 # run even where the command fails (make -k), since each miss is listed on

@@ -26,6 +26,20 @@ files     = ["model/fakeregfile_128x64.sv", "model/fakeram7_64x256.sv", "tests/c
 timescale = "1ns/1ps"
 plusargs  = ["+episodes=20"]
 
+# Two one-line faults in the head window's row of each bank, which the
+# testbench of design.json does not catch; the bench above must fail on each
+[[fault]]
+name    = "row_after_down"
+patch   = "tests/faults/row_after_down.patch"
+command = "make extra-benches"
+says    = "whose completion with a fault or restart was at the ports"
+
+[[fault]]
+name    = "resume_row_half"
+patch   = "tests/faults/resume_row_half.patch"
+command = "make extra-benches"
+says    = "whose completion with a fault or restart was at the ports"
+
 # ------------------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------------------
