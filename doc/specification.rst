@@ -853,6 +853,42 @@ given in the table below.
 The fill run is also made at 384 entries, outside the sign-off bench, which
 runs the design at its set size.
 
+A completion with ``cp_fault`` or ``cp_restart`` to an entry that is already
+done marks it again (interface, section 2.5), and the entry must not retire
+from the cycle after the one in which that completion is at the ports. Its
+marks reach the status only at the end of that next cycle (interface,
+section 3.1.1), so the retire scan compares each captured completion with
+the row and bank of every entry in the head window and holds a matching
+entry back for that cycle. Two one-line faults in the row that the
+comparison uses (counting the row down on a retire, and halving the row
+taken at a flush) pass all twelve runs of the testbench (run ``stop-1``).
+The completion stop bench (``tests/completion_stop_tb.sv``) sends the
+second completion in the cycle before the one in which the entry could
+first retire. In 20 episodes of each thread it fills the thread from its
+head, retires 0 to 11 older entries and sends one entry a plain completion
+and then one with a fault or a restart, in three ways:
+
+- settled: the entry is the head, and the second completion follows the
+  plain one by a cycle;
+- moved: the entry is done, its four older entries complete in one cycle,
+  and the second completion is at the ports in the cycle in which they
+  retire;
+- window: the entry is done, one to three older entries complete in one
+  cycle, and the second completion is at the ports in the cycle before
+  they retire.
+
+The bench fails a retire pulse that passes the entry, and checks the older
+entries' retire pulse, the restore's cycle (5 cycles after the faulting
+completion for a settled fault, else within the bound of interface section
+3.3), thread, kind, entry, resume, map and redirect PC, and the entries
+retired. The stopped entries lie in every bank, from entry 4 to entry 80,
+after reset and after recoveries of both kinds. It is an extra bench of the
+sign-off configuration, so sign-off's coverage and mutant checks count it;
+sign-off's bench check runs only the testbench. The test command also runs
+it on the four-state simulator (``make extra-benches``), and the two faults
+stand in the configuration as faults that it must fail on with its retire
+message (``tests/faults``, run by sign-off's faults check).
+
 11.2 Project checks
 -------------------
 
@@ -885,12 +921,15 @@ derates of section 2.2, port budgets and port skew, slew, capacitance and
 fanout, placement, routing, the power grid, static drop, DRC and LVS. The
 two bench figures are locked goals.
 
-Each landing runs ``signoff run --only lock,design,bench``, the flow
+Each landing runs ``signoff run --only lock,design,bench,coverage`` and
+``--only mutants``, the extra benches on the four-state simulator, the flow
 through global placement with an equivalence check of its last netlist
-against the RTL, ``signoff run --early`` on the placed design, and the
-floorplan and scan check. ``make signoff`` rebuilds the block from a clean
-checkout to GDS and runs the command and the project checks. The block is
-signed off when one such run gives SIGNOFF PASS and the project checks pass.
+against the RTL, ``signoff run --early`` on the placed design, the floorplan
+and scan check, the pin table check and the bad cases of the stage margin
+checks, and then ``signoff run --only faults``. ``make signoff`` rebuilds
+the block from a clean checkout to GDS and runs the command and the project
+checks. The block is signed off when one such run gives SIGNOFF PASS and the
+project checks pass.
 Until then each miss stands in ``signoff/pending`` with its figure.
 
 12 Risks

@@ -74,10 +74,15 @@ whole-3          2026-12-21 d77ab62 sign-off   +103.8   0        +10.1 0        
 whole-3-f40      2026-12-21 d77ab62 sign-off   n/a      n/a      n/a   0        n/a   n/a        release-1.2.rst
 whole-3-bars     2026-12-21 53ba578 sign-off   +103.8   0        +10.1 0        0     6,197.5    release-1.2.rst
 probes-1         2026-12-22 c48b25c simulation n/a      n/a      n/a   n/a      n/a   n/a        port-probes.rst
+stop-1           2026-12-22 59cf10b simulation n/a      n/a      n/a   n/a      n/a   n/a        completion-stop.rst
+stop-ci          2026-12-22 59cf10b CI         n/a      n/a      n/a   n/a      n/a   n/a        completion-stop.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
 ``b`` cut it, run ``c`` adds high effort, and the runs without a letter hold
 the flops to LVT as well. The 384-entry runs use a scratch copy of the RTL
 with the default changed. The probe run ``probes-1`` measures port timing in
-simulation and has no layout figures.
+simulation and has no layout figures. ``stop-1`` runs the completion stop
+bench, the faults check and the testbench on each planted fault, and
+``stop-ci`` is the test command on the same commit. ``stop-1`` builds no
+layout, and ``stop-ci`` only the test command's floorplan and placement.

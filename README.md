@@ -340,24 +340,33 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -k -j 4 --output-sync=target ci
 
-It runs two sign-off commands side by side:
-`signoff run signoff/cmt.toml --only lock,design,bench,coverage` and
-`signoff run signoff/cmt.toml --only mutants`. The mutants build a bench of
-their own, and in one command they would wait for the first bench to pass.
-Beside these run synthesis, the equivalence check of the synthesized netlist
-against the RTL, the floorplan and placement stages (which fail on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), the equivalence check of the placed, scan-stitched
-netlist against the RTL, `signoff run --early` on the placed DEF, the
-floorplan and scan check with its bad case, and the pin table check with
-its bad case. Each rule writes files of its own,
-so only their dependencies order them.
+It runs two sign-off commands side by side: `signoff run signoff/cmt.toml
+--only lock,design,bench,coverage` and `signoff run signoff/cmt.toml --only
+mutants`. The mutants build a bench of their own, and in one command they
+would wait for the first bench to pass. Sign-off's bench check runs the
+testbench of `design.json`; its coverage and mutant checks also count the
+completion stop bench (`tests/completion_stop_tb.sv`), an extra bench of the
+configuration, which the test command runs on the four-state simulator as
+well (`make extra-benches`). Beside these run synthesis, the equivalence
+check of the synthesized netlist against the RTL, the floorplan and
+placement stages (which fail on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), the equivalence
+check of the placed, scan-stitched netlist against the RTL, `signoff run
+--early` on the placed DEF, the floorplan and scan check with its bad case,
+the pin table check with its bad case, and the bad cases of the three stage
+margin checks. Each rule writes files of its own, so only their dependencies
+order them. Once they have all passed, `signoff run signoff/cmt.toml --only
+faults` plants each fault of the configuration (`tests/faults`) in a copy of
+the project and requires the test that names it to fail; it runs last
+because it copies the build folder.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's bench, coverage and mutant checks, as the two commands `make bench-checks` and `make mutants` |
+| `make extra-benches` | the extra benches of the sign-off configuration on the four-state simulator (the completion stop bench) |
+| `make faults` | sign-off's faults check: each fault in `tests/faults` must fail the test that its entry names |
 | `make synth` | technology set-up and synthesis into `build/cmt/synth` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make final` | clock tree, routing, finishing, ECO stage, final DEF, netlist and GDS |
