@@ -29,6 +29,16 @@
 // head across every bank and row offset of the first rows, after a reset
 // and after recoveries of both kinds, in both threads.
 //
+// A second set of episodes stops a done serializing entry S with a fault.
+// S is dispatched serializing or made so by a first completion with
+// cp_restart, and the completion with cp_fault is at the ports in the cycle
+// before S could be decided. S is either settled at the head, or moves to
+// it as one to four older entries retire in the cycle of the faulting
+// completion. A faulting head goes ahead of a serializing one (section
+// 3.1), so the bench expects S never to retire, a fault restore of S in the
+// cycle that section 3.3 gives, and the trap record of the thread as read
+// over the AHB port (cause, kind, flags, PC and faulting address).
+//
 // Each failure prints a BENCH FAIL line; the last line is BENCH PASS.
 
 module completion_stop_tb;
@@ -42,6 +52,17 @@ module completion_stop_tb;
 
   localparam int KIND_FAULT     = 1;
   localparam int KIND_SERIALIZE = 2;
+
+  // how a stopped entry became serializing
+  localparam int DISPATCHED = 0;
+  localparam int MARKED     = 1;
+
+  // trap record of thread 0, moved up by 0x100 for thread 1
+  localparam logic [11:0] TRAP_CAUSE   = 12'h114;
+  localparam logic [11:0] TRAP_PC_LO   = 12'h118;
+  localparam logic [11:0] TRAP_PC_HI   = 12'h11C;
+  localparam logic [11:0] TRAP_ADDR_LO = 12'h120;
+  localparam logic [11:0] TRAP_ADDR_HI = 12'h124;
 
   real core_period = 1.111;
   real bus_period  = 2.5;
@@ -237,7 +258,7 @@ module completion_stop_tb;
 
   // A group of four at the thread's tail, offered until it is taken. All
   // entries name the reset snapshot in slot 0.
-  task automatic dispatch_group(int thread, int tail);
+  task automatic dispatch_group(int thread, int tail, logic [3:0] serialize = 4'b0000, int flags_base = 0);
     int waited;
     waited = 0;
     while (rn_disp_ready[thread] !== 1'b1) begin
@@ -249,12 +270,12 @@ module completion_stop_tb;
     end
     rn_disp_valid     = 4'b1111;
     rn_disp_thread    = thread[0];
-    rn_disp_serialize = 4'b0000;
+    rn_disp_serialize = serialize;
     rn_disp_ckpt      = 4'b0000;
     for (int slot = 0; slot < 4; slot++) begin
       rn_disp_payload[64*slot +: 48]      = entry_pc(thread, wrap(tail + slot));
       rn_disp_payload[64*slot + 48 +: 6]  = 6'd0;
-      rn_disp_payload[64*slot + 54 +: 10] = 10'(slot + 1);
+      rn_disp_payload[64*slot + 54 +: 10] = 10'(flags_base + slot + 1);
     end
     step();
   endtask
@@ -281,6 +302,66 @@ module completion_stop_tb;
       end
       step();
     end
+  endtask
+
+  // ==========================================================================
+  //  AHB-Lite reads
+  // ==========================================================================
+
+  bit           reading;
+  logic [31:0]  record_cause;
+  logic [47:0]  record_pc;
+  logic [47:0]  record_addr;
+
+  // One NONSEQ word read, driven on the falling edge of hclk. The data phase
+  // ends at the first rising edge with ahb_hreadyout high, and the data and
+  // response are taken just before it.
+  task automatic bus_read(logic [11:0] address, output logic [31:0] data);
+    int waited;
+
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    ahb_hready = 1'b1;
+
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (++waited > 40) begin
+        fail($sformatf("AHB read of %03h: ahb_hreadyout not high for 40 hclk cycles", address));
+        data = 'x;
+        return;
+      end
+      ahb_hready = ahb_hreadyout;
+      @(negedge hclk);
+    end
+    ahb_hready = 1'b1;
+    data       = ahb_hrdata;
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("AHB read of %03h: response %b, not OKAY", address, ahb_hresp));
+  endtask
+
+  // low halves first, so the high halves come from the staging register
+  task automatic read_trap_record(int thread);
+    logic [11:0] offset;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    offset = 12'h100 * 12'(thread);
+    bus_read(TRAP_CAUSE + offset, record_cause);
+    bus_read(TRAP_PC_LO + offset, low);
+    bus_read(TRAP_PC_HI + offset, high);
+    record_pc = {high[15:0], low};
+    bus_read(TRAP_ADDR_LO + offset, low);
+    bus_read(TRAP_ADDR_HI + offset, high);
+    record_addr = {high[15:0], low};
+    reading = 0;
   endtask
 
   // ==========================================================================
@@ -403,6 +484,151 @@ module completion_stop_tb;
   endtask
 
   // ==========================================================================
+  //  One episode of a fault on a done serializing entry
+  // ==========================================================================
+
+  task automatic serialize_episode(int thread, int older, int how, int marking, int first_port,
+                                   int stop_port, logic [5:0] cause, logic [47:0] addr, int flags_base);
+    int          first;
+    int          entry;
+    int          groups;
+    int          second_at;
+    int          decided_by;
+    int          waited;
+    logic [3:0]  serialize;
+    logic [9:0]  flags;
+    logic [31:0] cause_word;
+    string       timing;
+    string       origin;
+    string       what;
+
+    first  = head[thread];
+    entry  = wrap(first + older);
+    flags  = 10'(flags_base + older % 4 + 1);
+    timing = "moved";
+    origin = "marked";
+    if (how == SETTLED)
+      timing = "settled";
+    if (marking == DISPATCHED)
+      origin = "dispatched";
+    what   = $sformatf("%s fault on %s serializing entry %0d after %0d from %0d", timing, origin, entry,
+                       older, first);
+    retired[thread]      = 0;
+    retire_first[thread] = -1;
+    restored             = 0;
+
+    groups = (older + 1 + 3 + 3) / 4;
+    for (int group = 0; group < groups; group++) begin
+      serialize = (marking == DISPATCHED && group == older / 4) ? 4'b0001 << (older % 4) : 4'b0000;
+      dispatch_group(thread, wrap(first + 4 * group), serialize, flags_base);
+    end
+    steps(2);
+
+    // The first completion carries the restart PC and a cause that the
+    // fault must replace in the record.
+    case (how)
+      SETTLED: begin
+        for (int k = 0; k < older; k += 6) begin
+          for (int port = 0; port < 6 && k + port < older; port++)
+            complete(port, thread, wrap(first + k + port), 0, 0, 0, 0);
+          step();
+        end
+        wait_retired(thread, older, what);
+        steps(2);
+        if (head[thread] != entry)
+          fail($sformatf("thread %0d %s: head at %0d, not at the entry", thread, what, head[thread]));
+        complete(first_port, thread, entry, 0, marking == MARKED, cause ^ 6'h2A, addr);
+        step();
+        second_at  = cycle;
+        decided_by = second_at + 5;
+      end
+
+      MOVED: begin
+        complete(first_port, thread, entry, 0, marking == MARKED, cause ^ 6'h2A, addr);
+        steps(3);
+        for (int k = 0; k < older; k++)
+          complete(k, thread, wrap(first + k), 0, 0, 0, 0);
+        steps(2);
+        second_at  = cycle;
+        decided_by = second_at + 1 + 1 + 6;
+      end
+    endcase
+
+    // The second completion carries a fault, so the monitor lets no retire
+    // pulse pass the entry, not even one that retires it alone.
+    complete(stop_port, thread, entry, 1, 0, cause, addr);
+    armed[thread]       = 1;
+    armed_entry[thread] = entry;
+    armed_cycle[thread] = second_at;
+    armed_kind[thread]  = KIND_FAULT;
+
+    while (!restored && cycle < decided_by + 4)
+      step();
+    armed[thread] = 0;
+
+    // restore and redirect
+    if (how == MOVED && retire_first[thread] != second_at + 1)
+      fail($sformatf("thread %0d %s: the first retire pulse came in cycle %0d, not in cycle %0d as the bench plans",
+                     thread, what, retire_first[thread], second_at + 1));
+    if (!restored) begin
+      fail($sformatf("thread %0d %s: no restore by cycle %0d", thread, what, cycle));
+      return;
+    end
+    if (how == SETTLED && restore_cycle != decided_by)
+      fail($sformatf("thread %0d %s: restore in cycle %0d, not 5 cycles after the faulting completion (cycle %0d)",
+                     thread, what, restore_cycle, decided_by));
+    if (how == MOVED && restore_cycle > decided_by)
+      fail($sformatf("thread %0d %s: restore in cycle %0d, later than cycle %0d", thread, what,
+                     restore_cycle, decided_by));
+    if (restore_thread != thread)
+      fail($sformatf("thread %0d %s: restore of thread %0d", thread, what, restore_thread));
+    if (restore_kind != KIND_FAULT)
+      fail($sformatf("thread %0d %s: restore kind %0d, not %0d, for entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
+                     thread, what, restore_kind, KIND_FAULT, entry, second_at));
+    if (restore_entry != entry)
+      fail($sformatf("thread %0d %s: restore of entry %0d", thread, what, restore_entry));
+    if (restore_resume != entry)
+      fail($sformatf("thread %0d %s: resume %0d, not the entry", thread, what, restore_resume));
+    if (restore_map !== reset_map[thread])
+      fail($sformatf("thread %0d %s: restored map is not the snapshot of slot 0", thread, what));
+    if (restore_pc !== 48'(cause) * 48'd64)
+      fail($sformatf("thread %0d %s: redirect to %h, not to the trap vector %h", thread, what,
+                     restore_pc, 48'(cause) * 48'd64));
+
+    // entries retired
+    if (retired[thread] > older)
+      fail($sformatf("thread %0d %s: %0d entries retired, not %0d, so the count takes in entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
+                     thread, what, retired[thread], older, entry, second_at));
+    else if (retired[thread] < older)
+      fail($sformatf("thread %0d %s: %0d older entries retired, not %0d", thread, what, retired[thread], older));
+
+    $display("thread %0d %s: faulting completion in cycle %0d, restore of kind %0d in cycle %0d, %0d retired",
+             thread, what, second_at, restore_kind, restore_cycle, retired[thread]);
+
+    // trap record, read while the thread drains
+    head[thread] = restore_resume;
+    reading      = 1;
+    fork
+      read_trap_record(thread);
+    join_none
+    waited = 0;
+    while (reading || waited < DRAIN + 2) begin
+      step();
+      waited++;
+    end
+
+    cause_word = 32'(cause) | (32'(KIND_FAULT) << 8) | (32'(flags) << 16);
+    if (record_cause !== cause_word)
+      fail($sformatf("thread %0d %s: TRAP_CAUSE %h, not %h (cause %0d, kind %0d, flags %0d)", thread, what,
+                     record_cause, cause_word, cause, KIND_FAULT, flags));
+    if (record_pc !== entry_pc(thread, entry))
+      fail($sformatf("thread %0d %s: TRAP_PC %h, not the entry's PC %h", thread, what, record_pc,
+                     entry_pc(thread, entry)));
+    if (record_addr !== addr)
+      fail($sformatf("thread %0d %s: TRAP_ADDR %h, not the faulting address %h", thread, what, record_addr, addr));
+  endtask
+
+  // ==========================================================================
   //  Reset and the episodes
   // ==========================================================================
 
@@ -440,11 +666,21 @@ module completion_stop_tb;
   int how_list[20]   = '{SETTLED, WINDOW, WINDOW, SETTLED, SETTLED, SETTLED, MOVED, SETTLED, SETTLED, SETTLED,
                          SETTLED, WINDOW, SETTLED, SETTLED, MOVED, SETTLED, WINDOW, WINDOW, WINDOW, SETTLED};
 
-  // +episodes=N runs the first N episodes of each thread
-  int episodes = $size(older_list);
+  // the faults on serializing entries, per episode
+  int serialize_older[14]   = '{0, 2, 4, 3, 4, 3, 5, 1, 1, 4, 6, 0, 2, 1};
+  int serialize_how[14]     = '{SETTLED, MOVED, MOVED, MOVED, MOVED, MOVED, SETTLED,
+                                SETTLED, MOVED, SETTLED, SETTLED, SETTLED, MOVED, MOVED};
+  int serialize_marking[14] = '{DISPATCHED, DISPATCHED, MARKED, MARKED, DISPATCHED, DISPATCHED, DISPATCHED,
+                                MARKED, DISPATCHED, MARKED, DISPATCHED, MARKED, MARKED, MARKED};
+
+  // +episodes=N runs the first N episodes of each thread, and
+  // +serialize_episodes=N the first N faults on serializing entries
+  int episodes           = $size(older_list);
+  int serialize_episodes = $size(serialize_older);
 
   initial begin
     void'($value$plusargs("episodes=%d", episodes));
+    void'($value$plusargs("serialize_episodes=%d", serialize_episodes));
     start_up();
     for (int thread = 0; thread < 2; thread++) begin
       for (int n = 0; n < episodes && n < $size(older_list); n++) begin
@@ -453,14 +689,24 @@ module completion_stop_tb;
         episode(thread, older_list[n], how_list[n], kind, (n + 1) % 6, (n + 3 * thread) % 6, 6'(7 * n + 5 + thread));
       end
     end
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int n = 0; n < serialize_episodes && n < $size(serialize_older); n++) begin
+        int first_port;
+        first_port = (n + 2 * thread) % 6;
+        serialize_episode(thread, serialize_older[n], serialize_how[n], serialize_marking[n],
+                          first_port, (first_port + 1 + n % 5) % 6, 6'(13 + 11 * n + 29 * thread),
+                          48'h1234_5678_9ABC + 48'h0011_0203_0405 * 48'(n + 16 * thread),
+                          16 * (n + 1) + 256 * thread);
+      end
+    end
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
   end
 
   initial begin
-    #20000;
-    fail("watchdog: the episodes did not finish in 20 us");
+    #40000;
+    fail("watchdog: the episodes did not finish in 40 us");
     $finish;
   end
 
