@@ -39,6 +39,12 @@
 // cycle that section 3.3 gives, and the trap record of the thread as read
 // over the AHB port (cause, kind, flags, PC and faulting address).
 //
+// A third set sends S a second completion with cp_restart and the same
+// restart PC at the same two timings. The captured completion holds the
+// serialize decision off for a cycle, so S retires alone no earlier than the
+// fourth cycle after it, and a settled S is restored in the fifth. The trap
+// record keeps what the thread's last fault recovery wrote (section 3.2).
+//
 // Each failure prints a BENCH FAIL line; the last line is BENCH PASS.
 
 module completion_stop_tb;
@@ -157,6 +163,13 @@ module completion_stop_tb;
   int           armed_entry[2];
   int           armed_cycle[2];
   int           armed_kind[2];
+  int           armed_alone[2];       // first cycle in which a serializing one may retire alone
+  int           alone_cycle[2];       // cycle in which it retired alone
+
+  // trap record of the thread's last fault recovery
+  logic [31:0]  last_cause[2];
+  logic [47:0]  last_pc[2];
+  logic [47:0]  last_addr[2];
 
   // the last restore
   bit           restored;
@@ -217,12 +230,15 @@ module completion_stop_tb;
       if (rn_retire_release != 0)
         fail($sformatf("thread %0d release %0d with no checkpointed entry", thread, rn_retire_release));
       if (armed[thread] && age(thread, armed_entry[thread]) < int'(rn_retire_count) &&
-          !(restored && restore_thread == thread))
+          !(restored && restore_thread == thread)) begin
         // a serializing entry retires alone before its restore
         if (!(armed_kind[thread] == KIND_SERIALIZE && rn_retire_count == 1 &&
-              head[thread] == armed_entry[thread] && cycle >= armed_cycle[thread] + 3))
+              head[thread] == armed_entry[thread] && cycle >= armed_alone[thread]))
           fail($sformatf("thread %0d retired %0d entries from %0d, passing entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
                          thread, rn_retire_count, head[thread], armed_entry[thread], armed_cycle[thread]));
+        if (rn_retire_count == 1 && head[thread] == armed_entry[thread])
+          alone_cycle[thread] = cycle;
+      end
       head[thread]         = wrap(head[thread] + int'(rn_retire_count));
       retired[thread]     += int'(rn_retire_count);
       if (retire_first[thread] < 0)
@@ -438,6 +454,7 @@ module completion_stop_tb;
     armed_entry[thread] = entry;
     armed_cycle[thread] = second_at;
     armed_kind[thread]  = kind;
+    armed_alone[thread] = second_at + 3;
 
     while (!restored && cycle < decided_by + 4)
       step();
@@ -478,16 +495,23 @@ module completion_stop_tb;
     $display("thread %0d %s: second completion in cycle %0d, restore of kind %0d in cycle %0d, %0d retired",
              thread, what, second_at, restore_kind, restore_cycle, retired[thread]);
 
+    // trap record of a fault
+    if (kind == KIND_FAULT) begin
+      last_cause[thread] = 32'(cause) | (32'(KIND_FAULT) << 8) | (32'(older % 4 + 1) << 16);
+      last_pc[thread]    = entry_pc(thread, entry);
+      last_addr[thread]  = addr;
+    end
+
     // the thread is empty at the resume entry; the drain window passes
     head[thread] = restore_resume;
     steps(DRAIN + 2);
   endtask
 
   // ==========================================================================
-  //  One episode of a fault on a done serializing entry
+  //  One episode of a fault or restart on a done serializing entry
   // ==========================================================================
 
-  task automatic serialize_episode(int thread, int older, int how, int marking, int first_port,
+  task automatic serialize_episode(int thread, int older, int how, int marking, int kind, int first_port,
                                    int stop_port, logic [5:0] cause, logic [47:0] addr, int flags_base);
     int          first;
     int          entry;
@@ -500,6 +524,8 @@ module completion_stop_tb;
     logic [31:0] cause_word;
     string       timing;
     string       origin;
+    string       stop;
+    string       second;
     string       what;
 
     first  = head[thread];
@@ -507,14 +533,21 @@ module completion_stop_tb;
     flags  = 10'(flags_base + older % 4 + 1);
     timing = "moved";
     origin = "marked";
+    stop   = "fault";
+    second = "faulting";
     if (how == SETTLED)
       timing = "settled";
     if (marking == DISPATCHED)
       origin = "dispatched";
-    what   = $sformatf("%s fault on %s serializing entry %0d after %0d from %0d", timing, origin, entry,
+    if (kind == KIND_SERIALIZE) begin
+      stop   = "restart";
+      second = "restarting";
+    end
+    what   = $sformatf("%s %s on %s serializing entry %0d after %0d from %0d", timing, stop, origin, entry,
                        older, first);
     retired[thread]      = 0;
     retire_first[thread] = -1;
+    alone_cycle[thread]  = -1;
     restored             = 0;
 
     groups = (older + 1 + 3 + 3) / 4;
@@ -554,13 +587,17 @@ module completion_stop_tb;
       end
     endcase
 
-    // The second completion carries a fault, so the monitor lets no retire
-    // pulse pass the entry, not even one that retires it alone.
-    complete(stop_port, thread, entry, 1, 0, cause, addr);
+    // A second completion with a fault lets no retire pulse pass the entry,
+    // not even one that retires it alone. One with a restart carries the
+    // same restart PC and holds the serialize decision off in the cycle
+    // after it, so the entry may retire alone only from the fourth cycle
+    // after it, a cycle later than it could without the hold.
+    complete(stop_port, thread, entry, kind == KIND_FAULT, kind == KIND_SERIALIZE, cause, addr);
     armed[thread]       = 1;
     armed_entry[thread] = entry;
     armed_cycle[thread] = second_at;
-    armed_kind[thread]  = KIND_FAULT;
+    armed_kind[thread]  = kind;
+    armed_alone[thread] = second_at + 4;
 
     while (!restored && cycle < decided_by + 4)
       step();
@@ -575,35 +612,56 @@ module completion_stop_tb;
       return;
     end
     if (how == SETTLED && restore_cycle != decided_by)
-      fail($sformatf("thread %0d %s: restore in cycle %0d, not 5 cycles after the faulting completion (cycle %0d)",
-                     thread, what, restore_cycle, decided_by));
+      fail($sformatf("thread %0d %s: restore in cycle %0d, not 5 cycles after the %s completion (cycle %0d)",
+                     thread, what, restore_cycle, second, decided_by));
     if (how == MOVED && restore_cycle > decided_by)
       fail($sformatf("thread %0d %s: restore in cycle %0d, later than cycle %0d", thread, what,
                      restore_cycle, decided_by));
+    if (how == MOVED && kind == KIND_SERIALIZE && restore_cycle < second_at + 5)
+      fail($sformatf("thread %0d %s: restore in cycle %0d, earlier than cycle %0d", thread, what,
+                     restore_cycle, second_at + 5));
     if (restore_thread != thread)
       fail($sformatf("thread %0d %s: restore of thread %0d", thread, what, restore_thread));
-    if (restore_kind != KIND_FAULT)
+    if (restore_kind != kind)
       fail($sformatf("thread %0d %s: restore kind %0d, not %0d, for entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
-                     thread, what, restore_kind, KIND_FAULT, entry, second_at));
+                     thread, what, restore_kind, kind, entry, second_at));
     if (restore_entry != entry)
       fail($sformatf("thread %0d %s: restore of entry %0d", thread, what, restore_entry));
-    if (restore_resume != entry)
+    if (kind == KIND_FAULT && restore_resume != entry)
       fail($sformatf("thread %0d %s: resume %0d, not the entry", thread, what, restore_resume));
+    if (kind == KIND_SERIALIZE && restore_resume != wrap(entry + 1))
+      fail($sformatf("thread %0d %s: resume %0d, not the entry after it", thread, what, restore_resume));
     if (restore_map !== reset_map[thread])
       fail($sformatf("thread %0d %s: restored map is not the snapshot of slot 0", thread, what));
-    if (restore_pc !== 48'(cause) * 48'd64)
+    if (kind == KIND_FAULT && restore_pc !== 48'(cause) * 48'd64)
       fail($sformatf("thread %0d %s: redirect to %h, not to the trap vector %h", thread, what,
                      restore_pc, 48'(cause) * 48'd64));
+    if (kind == KIND_SERIALIZE && restore_pc !== addr)
+      fail($sformatf("thread %0d %s: redirect to %h, not to the restart PC %h", thread, what, restore_pc, addr));
 
     // entries retired
-    if (retired[thread] > older)
-      fail($sformatf("thread %0d %s: %0d entries retired, not %0d, so the count takes in entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
-                     thread, what, retired[thread], older, entry, second_at));
-    else if (retired[thread] < older)
-      fail($sformatf("thread %0d %s: %0d older entries retired, not %0d", thread, what, retired[thread], older));
+    if (kind == KIND_FAULT) begin
+      if (retired[thread] > older)
+        fail($sformatf("thread %0d %s: %0d entries retired, not %0d, so the count takes in entry %0d, whose completion with a fault or restart was at the ports in cycle %0d",
+                       thread, what, retired[thread], older, entry, second_at));
+      else if (retired[thread] < older)
+        fail($sformatf("thread %0d %s: %0d older entries retired, not %0d", thread, what, retired[thread], older));
+    end
+    else begin
+      if (retired[thread] != older + 1)
+        fail($sformatf("thread %0d %s: %0d entries retired, not the %0d older ones and the entry", thread, what,
+                       retired[thread], older));
+      if (alone_cycle[thread] < 0 || alone_cycle[thread] > restore_cycle)
+        fail($sformatf("thread %0d %s: entry %0d did not retire alone by its restore in cycle %0d", thread, what,
+                       entry, restore_cycle));
+    end
 
-    $display("thread %0d %s: faulting completion in cycle %0d, restore of kind %0d in cycle %0d, %0d retired",
-             thread, what, second_at, restore_kind, restore_cycle, retired[thread]);
+    if (kind == KIND_FAULT)
+      $display("thread %0d %s: faulting completion in cycle %0d, restore of kind %0d in cycle %0d, %0d retired",
+               thread, what, second_at, restore_kind, restore_cycle, retired[thread]);
+    else
+      $display("thread %0d %s: restarting completion in cycle %0d, entry retired alone in cycle %0d, restore of kind %0d in cycle %0d, %0d retired",
+               thread, what, second_at, alone_cycle[thread], restore_kind, restore_cycle, retired[thread]);
 
     // trap record, read while the thread drains
     head[thread] = restore_resume;
@@ -617,15 +675,34 @@ module completion_stop_tb;
       waited++;
     end
 
-    cause_word = 32'(cause) | (32'(KIND_FAULT) << 8) | (32'(flags) << 16);
-    if (record_cause !== cause_word)
-      fail($sformatf("thread %0d %s: TRAP_CAUSE %h, not %h (cause %0d, kind %0d, flags %0d)", thread, what,
-                     record_cause, cause_word, cause, KIND_FAULT, flags));
-    if (record_pc !== entry_pc(thread, entry))
-      fail($sformatf("thread %0d %s: TRAP_PC %h, not the entry's PC %h", thread, what, record_pc,
-                     entry_pc(thread, entry)));
-    if (record_addr !== addr)
-      fail($sformatf("thread %0d %s: TRAP_ADDR %h, not the faulting address %h", thread, what, record_addr, addr));
+    if (kind == KIND_FAULT) begin
+      cause_word = 32'(cause) | (32'(KIND_FAULT) << 8) | (32'(flags) << 16);
+      if (record_cause !== cause_word)
+        fail($sformatf("thread %0d %s: TRAP_CAUSE %h, not %h (cause %0d, kind %0d, flags %0d)", thread, what,
+                       record_cause, cause_word, cause, KIND_FAULT, flags));
+      if (record_pc !== entry_pc(thread, entry))
+        fail($sformatf("thread %0d %s: TRAP_PC %h, not the entry's PC %h", thread, what, record_pc,
+                       entry_pc(thread, entry)));
+      if (record_addr !== addr)
+        fail($sformatf("thread %0d %s: TRAP_ADDR %h, not the faulting address %h", thread, what, record_addr, addr));
+
+      // Keep the record as read, so that a wrong one is reported once and
+      // the restart episodes check only that it stays unchanged.
+      last_cause[thread] = record_cause;
+      last_pc[thread]    = record_pc;
+      last_addr[thread]  = record_addr;
+    end
+    else begin
+      if (record_cause !== last_cause[thread])
+        fail($sformatf("thread %0d %s: TRAP_CAUSE %h, not %h of the last fault recovery", thread, what,
+                       record_cause, last_cause[thread]));
+      if (record_pc !== last_pc[thread])
+        fail($sformatf("thread %0d %s: TRAP_PC %h, not %h of the last fault recovery", thread, what,
+                       record_pc, last_pc[thread]));
+      if (record_addr !== last_addr[thread])
+        fail($sformatf("thread %0d %s: TRAP_ADDR %h, not %h of the last fault recovery", thread, what,
+                       record_addr, last_addr[thread]));
+    end
   endtask
 
   // ==========================================================================
@@ -642,6 +719,12 @@ module completion_stop_tb;
     cycle   = 0;
     started = 1;
     head    = '{0, 0};
+
+    // the trap record as reset leaves it
+    last_cause = '{0, 0};
+    last_pc    = '{0, 0};
+    last_addr  = '{0, 0};
+
     // the reset snapshot of each thread in slot 0, in a cycle with its ready high
     for (int thread = 0; thread < 2; thread++) begin
       reset_map[thread] = {16{32'h5EED_0000 + 32'(thread)}};
@@ -673,14 +756,22 @@ module completion_stop_tb;
   int serialize_marking[14] = '{DISPATCHED, DISPATCHED, MARKED, MARKED, DISPATCHED, DISPATCHED, DISPATCHED,
                                 MARKED, DISPATCHED, MARKED, DISPATCHED, MARKED, MARKED, MARKED};
 
-  // +episodes=N runs the first N episodes of each thread, and
-  // +serialize_episodes=N the first N faults on serializing entries
+  // the restarts on serializing entries, per episode
+  int restart_older[6]   = '{0, 3, 2, 4, 1, 5};
+  int restart_how[6]     = '{SETTLED, MOVED, SETTLED, MOVED, MOVED, SETTLED};
+  int restart_marking[6] = '{DISPATCHED, MARKED, MARKED, DISPATCHED, DISPATCHED, MARKED};
+
+  // +episodes=N runs the first N episodes of each thread,
+  // +serialize_episodes=N the first N faults on serializing entries and
+  // +restart_episodes=N the first N restarts on them
   int episodes           = $size(older_list);
   int serialize_episodes = $size(serialize_older);
+  int restart_episodes   = $size(restart_older);
 
   initial begin
     void'($value$plusargs("episodes=%d", episodes));
     void'($value$plusargs("serialize_episodes=%d", serialize_episodes));
+    void'($value$plusargs("restart_episodes=%d", restart_episodes));
     start_up();
     for (int thread = 0; thread < 2; thread++) begin
       for (int n = 0; n < episodes && n < $size(older_list); n++) begin
@@ -693,10 +784,20 @@ module completion_stop_tb;
       for (int n = 0; n < serialize_episodes && n < $size(serialize_older); n++) begin
         int first_port;
         first_port = (n + 2 * thread) % 6;
-        serialize_episode(thread, serialize_older[n], serialize_how[n], serialize_marking[n],
+        serialize_episode(thread, serialize_older[n], serialize_how[n], serialize_marking[n], KIND_FAULT,
                           first_port, (first_port + 1 + n % 5) % 6, 6'(13 + 11 * n + 29 * thread),
                           48'h1234_5678_9ABC + 48'h0011_0203_0405 * 48'(n + 16 * thread),
                           16 * (n + 1) + 256 * thread);
+      end
+    end
+    for (int thread = 0; thread < 2; thread++) begin
+      for (int n = 0; n < restart_episodes && n < $size(restart_older); n++) begin
+        int first_port;
+        first_port = (n + 3 * thread + 1) % 6;
+        serialize_episode(thread, restart_older[n], restart_how[n], restart_marking[n], KIND_SERIALIZE,
+                          first_port, (5 * n + 2 + thread) % 6, 6'(19 + 7 * n + 23 * thread),
+                          48'h2468_ACE0_1357 + 48'h0010_2030_4050 * 48'(n + 16 * thread),
+                          512 + 16 * (n + 1) + 256 * thread);
       end
     end
     if (failures == 0)
