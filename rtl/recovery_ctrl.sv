@@ -114,23 +114,30 @@ module recovery_ctrl #(
   logic [1:0] decide_interrupt;
 
   // A fault or restart completion to the head reaches its status bits two
-  // cycles after the ports. It holds an interrupt off over both cycles, or an
-  // interrupt decided in between would flush an entry that has already run.
-  logic [1:0] head_marking;
+  // cycles after the ports: head_marking_port in its own cycle, when it is
+  // at the ports, and head_marking_captured in the next, when it is
+  // captured. Both hold an interrupt off, or an interrupt decided in between
+  // would flush an entry that has already run. The captured one also holds
+  // a serialize decision off, which would retire the entry before a fault
+  // that the completion carries reaches the status ("Commit unit:
+  // interface", section 3.1).
+  logic [1:0] head_marking_port;
+  logic [1:0] head_marking_captured;
 
   always_comb begin
-    head_marking = '0;
+    head_marking_port     = '0;
+    head_marking_captured = '0;
     for (int thread = 0; thread < 2; thread++) begin
       for (int port = 0; port < 6; port++) begin
         if (cp_valid[port] && (cp_fault[port] || cp_restart[port])
             && (cp_thread[port] == 1'(thread))
             && (cp_index[8*port +: 8] == head[8*thread +: 8])) begin
-          head_marking[thread] = 1'b1;
+          head_marking_port[thread] = 1'b1;
         end
         if (completion_valid[port] && (completion_fault[port] || completion_restart[port])
             && (completion_thread[port] == 1'(thread))
             && (completion_index[8*port +: 8] == head[8*thread +: 8])) begin
-          head_marking[thread] = 1'b1;
+          head_marking_captured[thread] = 1'b1;
         end
       end
     end
@@ -139,11 +146,13 @@ module recovery_ctrl #(
   for (genvar thread = 0; thread < 2; thread++) begin : g_decide
     assign occupied[thread]         = occupancy[9*thread +: 9] != 9'd0;
     assign decide_fault[thread]     = ~busy_q[thread] & head_fault[thread];
-    assign decide_serialize[thread] = ~busy_q[thread] & ~head_fault[thread] & head_serialize_done[thread];
+    assign decide_serialize[thread] = ~busy_q[thread] & ~head_fault[thread] & head_serialize_done[thread]
+                                    & ~head_marking_captured[thread];
 
     // A faulting or serializing head, done or not, holds an interrupt off. A
     // serializing entry may already have run, and a flush would run it again.
-    assign decide_interrupt[thread] = ~busy_q[thread] & ~head_stop[thread] & ~head_marking[thread]
+    assign decide_interrupt[thread] = ~busy_q[thread] & ~head_stop[thread]
+                                    & ~head_marking_port[thread] & ~head_marking_captured[thread]
                                     & irq_valid[thread] & occupied[thread];
     assign decide[thread]           = decide_fault[thread] | decide_serialize[thread]
                                     | decide_interrupt[thread];
