@@ -19,7 +19,8 @@ gds   = "build/cmt/final/cmt.gds"
 # ------------------------------------------------------------------------------
 
 # A second completion with a fault or a restart to a done entry in the cycle
-# before it would retire ("Commit unit: interface", sections 2.5 and 3.1.1)
+# before it would retire or be decided for a serialize recovery ("Commit
+# unit: interface", sections 2.5 and 3.1)
 [[extra_bench]]
 top       = "completion_stop_tb"
 files     = ["model/fakeregfile_128x64.sv", "model/fakeram7_64x256.sv", "tests/completion_stop_tb.sv"]
@@ -37,6 +38,20 @@ says    = "whose completion with a fault or restart was at the ports"
 [[fault]]
 name    = "resume_row_half"
 patch   = "tests/faults/resume_row_half.patch"
+command = "make extra-benches"
+says    = "whose completion with a fault or restart was at the ports"
+
+# The serialize decision without the captured completion, and with the
+# captured fault alone; the bench above must fail on each
+[[fault]]
+name    = "serialize_unheld"
+patch   = "tests/faults/serialize_unheld.patch"
+command = "make extra-benches"
+says    = "whose completion with a fault or restart was at the ports"
+
+[[fault]]
+name    = "serialize_fault_only"
+patch   = "tests/faults/serialize_fault_only.patch"
 command = "make extra-benches"
 says    = "whose completion with a fault or restart was at the ports"
 
