@@ -279,6 +279,15 @@ decision is taken for that thread, by the fixed priority below.
 3. An interrupt is taken: an interrupt recovery.
 4. Otherwise the thread may retire.
 
+A completion with ``cp_fault`` or ``cp_restart`` to an entry that is
+already done stops that entry's retirement, its serialize recovery
+included, from the cycle after the one in which it is at the ports. In its
+own cycle it stops neither, so the entry may still retire, or be decided
+for a serialize recovery, in that cycle. From the second cycle after it the
+entry's status holds its marks and the priority above applies, so a done
+serializing entry that such a completion marks faulting gets a fault
+recovery.
+
 No decision is taken for a thread whose recovery is in progress, which
 lasts from its decision to the end of its drain window. A decision stops
 the thread's retirement in the cycle it is taken, so an entry is either
@@ -380,9 +389,10 @@ The cases below follow from the rule.
 The rule adds no cycle to an interrupt whose head gets no such completion.
 Where one does, the interrupt is not taken in those two cycles, and the
 entry's status then holds it off until the entry's own recovery, after
-whose drain window the interrupt is taken as in section 3.3. The fault and
-serialize decisions do not read the rule, so the recovery latency of
-section 3.3 is unchanged.
+whose drain window the interrupt is taken as in section 3.3. The fault
+decision does not read the rule. The serialize decision is held in the
+second of the two cycles only, by the rule of section 3.1, so the recovery
+latency of section 3.3 holds for it as for a fault.
 
 Release 1.0 lacked this rule. There a completion with ``cp_restart`` to
 the head was seen only from its status bits, and an interrupt decided in

@@ -853,41 +853,55 @@ given in the table below.
 The fill run is also made at 384 entries, outside the sign-off bench, which
 runs the design at its set size.
 
-A completion with ``cp_fault`` or ``cp_restart`` to an entry that is already
-done marks it again (interface, section 2.5), and the entry must not retire
-from the cycle after the one in which that completion is at the ports. Its
-marks reach the status only at the end of that next cycle (interface,
-section 3.1.1), so the retire scan compares each captured completion with
-the row and bank of every entry in the head window and holds a matching
-entry back for that cycle. Two one-line faults in the row that the
-comparison uses (counting the row down on a retire, and halving the row
-taken at a flush) pass all twelve runs of the testbench (run ``stop-1``).
+Interface section 3.1 gives when a completion with ``cp_fault`` or
+``cp_restart`` to an entry that is already done stops that entry. Its
+marks reach the status only at the end of the cycle after it (interface,
+section 3.1.1), so two units compare each captured completion in that
+cycle. The retire scan compares it with the row and bank of every entry in
+the head window and holds a matching entry back. The recovery control
+compares it with each thread's head and holds the serialize decision, as
+it holds the interrupt decision. Two one-line faults in the row that the
+retire scan compares pass all twelve runs of the testbench (run
+``stop-1``), and so did the RTL of release 1.2, which lacked the hold of
+the serialize decision.
+
 The completion stop bench (``tests/completion_stop_tb.sv``) sends the
 second completion in the cycle before the one in which the entry could
-first retire. In 20 episodes of each thread it fills the thread from its
-head, retires 0 to 11 older entries and sends one entry a plain completion
-and then one with a fault or a restart, in three ways:
+first retire or be decided. It runs three sets of episodes in each thread.
 
-- settled: the entry is the head, and the second completion follows the
-  plain one by a cycle;
-- moved: the entry is done, its four older entries complete in one cycle,
-  and the second completion is at the ports in the cycle in which they
-  retire;
-- window: the entry is done, one to three older entries complete in one
-  cycle, and the second completion is at the ports in the cycle before
-  they retire.
+- 20 episodes fill the thread from its head, retire 0 to 11 older entries
+  and send one ordinary entry a plain completion and then one with a
+  fault or a restart. In a settled episode the entry is the head and the
+  second completion follows the plain one by a cycle. In a moved one the
+  entry is done, its four older entries complete in one cycle, and the
+  second completion is at the ports in the cycle in which they retire. In
+  a window episode one to three older entries complete in one cycle, and
+  the second completion is at the ports in the cycle before they retire.
+- 14 episodes send a done serializing entry, dispatched so or made so by
+  a first completion with ``cp_restart``, a completion with ``cp_fault``
+  in the cycle before its serialize decision. The entry is settled at the
+  head, or moves to it as one to four older entries retire in the cycle of
+  that completion. The bench expects a fault restore and reads the fault's
+  trap record (cause, kind, flags, PC and address) over the AHB port.
+- 6 episodes send such an entry a second completion with ``cp_restart``
+  and the same restart PC instead. The entry retires alone no earlier than
+  the fourth cycle after it, and the bench expects a serialize restore and
+  an unchanged trap record.
 
 The bench fails a retire pulse that passes the entry, and checks the older
-entries' retire pulse, the restore's cycle (5 cycles after the faulting
-completion for a settled fault, else within the bound of interface section
-3.3), thread, kind, entry, resume, map and redirect PC, and the entries
-retired. The stopped entries lie in every bank, from entry 4 to entry 80,
-after reset and after recoveries of both kinds. It is an extra bench of the
-sign-off configuration, so sign-off's coverage and mutant checks count it;
-sign-off's bench check runs only the testbench. The test command also runs
-it on the four-state simulator (``make extra-benches``), and the two faults
-stand in the configuration as faults that it must fail on with its retire
-message (``tests/faults``, run by sign-off's faults check).
+entries' retire pulse, the restore's cycle (5 cycles after the second
+completion where the entry is settled, and for every fault on a
+serializing entry, else within the bound of interface section 3.3),
+thread, kind, entry, resume, map and redirect PC, and the entries retired.
+The stopped entries lie in every bank, from entry 4 to entry 137, after
+reset and after recoveries of both kinds. It is an extra bench of the
+sign-off configuration, so sign-off's coverage and mutant checks count it.
+Sign-off's bench check runs only the testbench. The test command also runs
+it on the four-state simulator (``make extra-benches``). Four faults stand
+in the configuration (``tests/faults``, run by sign-off's faults check),
+and the bench must fail on each with its retire message: the two row
+faults, the serialize decision without the captured completion, and the
+serialize decision held by a captured ``cp_fault`` alone.
 
 11.2 Project checks
 -------------------
