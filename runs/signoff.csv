@@ -1,19 +1,19 @@
 name,figure,value
 cmt,bench_recovery_cycles,5
 cmt,bench_retired_per_kcycle,3995
-cmt,cell_area_um2,6197.52
+cmt,cell_area_um2,6226.81
 cmt,core_area_um2,26041
 cmt,die_area_um2,27482.7
 cmt,excepted_endpoints,17010
 cmt,exceptions,16
-cmt,hold_slack_ns,0.010084
+cmt,hold_slack_ns,0.007768
 cmt,max_delays_ns,1.111
 cmt,period_ns,1.111
-cmt,power_mw,62.5245
-cmt,setup_slack_ns,0.103765
-cmt,synth_cells,36453
+cmt,power_mw,62.4266
+cmt,setup_slack_ns,0.114136
+cmt,synth_cells,36550
 cmt,timed_endpoints,29829
-cmt,wire_length_um,473334
+cmt,wire_length_um,465364
 cmt_eco,bench_recovery_cycles,5
 cmt_eco,bench_retired_per_kcycle,3995
 cmt_eco,cell_area_um2,6537.38
