@@ -76,6 +76,13 @@ whole-3-bars     2026-12-21 53ba578 sign-off   +103.8   0        +10.1 0        
 probes-1         2026-12-22 c48b25c simulation n/a      n/a      n/a   n/a      n/a   n/a        port-probes.rst
 stop-1           2026-12-22 59cf10b simulation n/a      n/a      n/a   n/a      n/a   n/a        completion-stop.rst
 stop-ci          2026-12-22 59cf10b CI         n/a      n/a      n/a   n/a      n/a   n/a        completion-stop.rst
+hold-1           2026-12-22 ea3e998 simulation n/a      n/a      n/a   n/a      n/a   n/a        serialize-hold.rst
+hold-2           2026-12-22 4bfc26d simulation n/a      n/a      n/a   n/a      n/a   n/a        serialize-hold.rst
+faults-2         2026-12-22 274e803 simulation n/a      n/a      n/a   n/a      n/a   n/a        serialize-hold.rst
+check-1          2026-12-22 working sign-off   +114.1   0        +7.8  0        n/a   n/a        serialize-hold.rst
+whole-4          2026-12-22 4bfc26d sign-off   +114.1   0        +7.8  0        0     6,226.8    serialize-hold.rst
+iter-1           2026-12-22 working ECO        +112.2   0        +9.0  0        n/a   n/a        serialize-hold.rst
+whole-4-bars     2026-12-22 bfc105a sign-off   +114.1   0        +7.8  0        0     6,226.8    serialize-hold.rst
 ================ ========== ======= ========== ======== ======== ===== ======== ===== ========== ==================
 
 Runs ``a`` carry the crossing bound into synthesis at medium effort, runs
@@ -86,3 +93,11 @@ simulation and has no layout figures. ``stop-1`` runs the completion stop
 bench, the faults check and the testbench on each planted fault, and
 ``stop-ci`` is the test command on the same commit. ``stop-1`` builds no
 layout, and ``stop-ci`` only the test command's floorplan and placement.
+``hold-1`` runs the completion stop bench on the RTL of release 1.2 and
+``hold-2`` on the RTL with the serialize hold, ``faults-2`` is sign-off's
+faults check, and ``check-1`` and ``iter-1`` run the flow on the RTL with
+the hold in a working tree: ``check-1`` at the committed margins, with
+sign-off's slack and electrical checks, and ``iter-1`` at the margins that
+the rule gave on ``whole-4``. The global route of ``whole-4`` ends with 63
+gcell edges over their adjusted capacity, each with free tracks, which the
+Overflow column counts as 0.

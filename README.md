@@ -18,7 +18,7 @@ to GDS, the sign-off configuration, the documents and the run records.
 
 ![Routed layout of cmt](doc/layout_routed.png)
 
-The picture shows the routed block of release 1.2 (run `whole-3`),
+The picture shows the routed block of release 1.3 (run `whole-4`),
 drawn by `make routed-picture` from the final DEF: the checkpoint SRAMs
 along the north edge as two facing pairs with their channel logic between
 them, the payload SRAMs on the west side under their M5 and M6 supply mesh,
@@ -27,6 +27,36 @@ every 10 um over the logic and four narrow ones over each SRAM's centre. M1
 is left out. The placed block, with cells and macros only, is in
 [doc/layout.png](doc/layout.png).
 
+## Release 1.3
+
+Release 1.3 holds a done serializing head's serialize recovery in the
+cycle after a completion with `cp_fault` or `cp_restart` to it is at the
+ports, so that a fault that such a completion carries gives a fault
+recovery ("Commit unit: interface", section 3.1). In release 1.2 the
+serialize decision read only the head's status bits, which such a
+completion reaches a cycle later, and the fault was lost. The change is
+one term in `rtl/recovery_ctrl.sv` (commit `7e59d1c`). The completion stop
+bench gained 40 episodes on serializing entries, which failed on the RTL
+of release 1.2 (run `hold-1`, 253 failure lines) and pass with the change,
+and two faults for the hold stand in the sign-off configuration
+([runs/serialize-hold.rst](runs/serialize-hold.rst)).
+
+Release 1.3 is a new run of the flow of release 1.2, with its margins,
+constraints and pins, on the new RTL. It is commit `bfc105a`. It is
+**signed off**: the whole run `whole-4` (`make -k signoff
+SIGNOFF_ARGS=--record` from a clean clone of `4bfc26d` with an empty HOME,
+whose design, flow and constraints `bfc105a` keeps) gave SIGNOFF PASS in
+both modes at every corner, with 29 checks passed and all 11 goals met,
+and the release run `whole-4-bars` (`signoff run signoff/cmt.toml
+--release` at `bfc105a`, on the build of `whole-4`) gave SIGNOFF PASS with
+30 checks passed, the lock, faults and record checks among them, the
+record holding all 15 figures of `cmt` to the committed
+`runs/signoff.csv`. Every project check passed on `whole-4` except the
+stage margin correlation, whose rule did not settle on the new netlist
+(0 escapes; see the known weaknesses). `make views` failed on the build of
+`whole-4` in its timing model step, so release 1.3 has no hand-off views
+yet, and the views of release 1.2 do not match its netlist.
+
 ## Release 1.2
 
 Release 1.2 recovers the area and power that release 1.0 spent on its
@@ -34,7 +64,8 @@ clock schedule and margins, at the function, pins and outline of release
 1.1 ("Commit unit: specification", section 14). It is a new layout from the
 RTL of release 1.1, folded into the sources at `18848f5`.
 
-Release 1.2 is commit `53ba578`. It is **signed off**: the whole run
+Release 1.2 is commit `53ba578`, replaced by release 1.3 for its lost
+fault on a serializing head. It was **signed off**: the whole run
 `whole-3` (`make -k signoff SIGNOFF_ARGS=--record` from a clean clone of
 `d77ab62`, whose design, flow and constraints `53ba578` keeps) gave SIGNOFF
 PASS in both modes at every corner with all 11 goals met, every one of the
@@ -42,8 +73,7 @@ project's own checks passed on its build, and the release run
 `whole-3-bars` (`signoff run signoff/cmt.toml --release` at `53ba578`, on
 the build of `whole-3`) gave SIGNOFF PASS with 29 checks passed and 5 not
 applicable, every release bar, the lock check passed and the record check
-holding all 15 figures of `cmt` to the committed `runs/signoff.csv`. Release 1.2 replaces release 1.1 as the block to
-integrate; its views and what changed for the parent are given in
+holding all 15 figures of `cmt` to the committed `runs/signoff.csv`. Its views and what changed for the parent are given in
 [doc/integration.rst](doc/integration.rst), section 8.
 
 The plan gives the SRAM clocks a branch of their own from the root buffer
@@ -138,6 +168,7 @@ Each release is rebuilt from its own commit, in a clean clone:
 |---|---|---|
 | 1.0 | `bb65b0e` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
 | 1.2 | `53ba578` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
+| 1.3 | `bfc105a` | `make -k signoff`, then `signoff run signoff/cmt.toml --release --out build/signoff-release` |
 | 1.1 | `4b8c3ba` | `make eco-final`, then `signoff run signoff/cmt_eco.toml --release --out build/signoff-release`; the project's checks on it with `make eco-checks` at `fee867b`, whose rule no longer reaches release 1.0's stages with the patched RTL |
 
 The lock that sign-off compares now holds release 1.1's bench and model at
@@ -166,38 +197,40 @@ views` at `bb65b0e`, and those of release 1.1 by the same target at
 
 ## Targets and measured results
 
-The table gives each target against the measurement of `whole-3`, the
-whole run of release 1.2 (`make -k signoff SIGNOFF_ARGS=--record` from a
-clean clone of `d77ab62`), with `release-1.1`, the signed-off release 1.1,
+The table gives each target against the measurement of `whole-4`, the
+whole run of release 1.3 (`make -k signoff SIGNOFF_ARGS=--record` from a
+clean clone of `4bfc26d`), with `whole-3`, the whole run of release 1.2,
 beside it. The targets of release 1.2 stand in its own section above.
 
-| Target | Specification | Measured, release 1.2 (`whole-3`) | Release 1.1 | Run | Status |
+| Target | Specification | Measured, release 1.3 (`whole-4`) | Release 1.2 (`whole-3`) | Run | Status |
 |---|---|---|---|---|---|
-| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +103.8 ps at SS (TT +193.7, FF +233.1) | +110.1 ps | whole-3 | met |
-| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +10.1 ps at FF, +31.2 ps at SS | +10.5 ps, +29.2 ps | whole-3 | met |
-| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +256.2 ps at SS | +317.6 ps | whole-3 | met |
-| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 14.2 ps from the mean arrival, clock-pin slew 49.8 ps, 0 of 1,832 port registers over | 13.9 ps | whole-3 | met |
-| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | same | whole-3 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | same | whole-3 | met |
-| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | 3,995 | whole-3 (bench) | met |
-| Recovery loop without contention | at most 6 cycles | 5 | 5 | whole-3 (bench) | met |
-| Instances, without taps, fill and decap | about 48,000 | 44,937 with the 8 SRAMs, 6.4% under, after the recovery of 3,990 hold buffers | 49,508 | whole-3 (power report) | met |
-| SLVT share of instances | at most 25% | 1.67% | 3.73% | whole-3 (checks) | met |
-| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | same | whole-3 (goals) | met |
-| Utilization at the floorplan | 49 to 51% | 49.35% at floorplan, 52.37% final | 49.58%, 53.68% | whole-3 (checks) | met |
-| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | same | whole-3 | met |
-| Static IR drop per rail, the block's share | at most 1.0% per rail (locked) | 0.86% VDD, 0.76% VSS | 0.94%, 0.90% | whole-3 | met |
-| DRC | no rule beyond a stock block's | no judged marker | same | whole-3 | met |
-| LVS, equivalence, RTL match, gate simulation | pass | pass | pass | whole-3 | met |
-| Layer RC, estimate against extraction | within 5% per layer | 2.93% at most (M7), with via resistance; vias 0.00% | 2.89% without vias | whole-3 (checks) | met |
-| Clock skew and insertion over registers | skew within 10% of the period | clk_core 29.6 ps, insertion 261.7 ps at SS; 25.6 and 24.1 ps at TT and FF | 44.6 ps, 246.2 ps | whole-3 (checks) | met |
-| SRAM clock lead | 30 to 130 ps at SS, TT, FF | 73.3 to 85.3, 54.0 to 62.0, 43.8 to 49.7 ps | none | whole-3 (checks) | met |
-| Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | whole-3 (checks) | met |
-| Control outputs after reset, four states | none unknown | 0 | 0 | whole-3 (checks) | met |
-| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | same | whole-3 | met |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | whole-3 | met |
-| Setup margin per stage | no escape, rule settled | 0 escapes at every stage, settled | release 1.0's stages, 0 escapes | whole-3 (checks) | met |
-| CI time, `.ci/run` on a clean clone | under 20 minutes | 11 minutes at `d77ab62`, beside the whole run on the same machine | 15.4 minutes | CI check | met |
+| clk_core setup, func, SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack at least 0 | +114.1 ps at SS (TT +196.1, FF +227.1) | +103.8 ps | whole-4 | met |
+| Hold at FF and SS, both modes, 8 ps uncertainty | slack at least 0 | +7.8 ps at FF, +31.9 ps at SS | +10.1 ps, +31.2 ps | whole-4 | met |
+| Scan shift mode, both clocks at 100 MHz | slack at least 0 | +228.9 ps at SS | +256.2 ps | whole-4 | met |
+| Clock tree, port registers near the mean arrival | 5% of the period or 30 ps | port registers at most 14.6 ps from the mean arrival, clock-pin slew 46.0 ps, 0 of 1,833 port registers over | 14.2 ps | whole-4 | met |
+| Port budgets, constraints, exceptions | the locked budgets | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | same | whole-4 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items | same | whole-4 | met |
+| Sustained retirement | at least 3,900 per 1,000 cycles | 3,995 | 3,995 | whole-4 (bench) | met |
+| Recovery loop without contention | at most 6 cycles | 5 | 5 | whole-4 (bench) | met |
+| Instances, without taps, fill and decap | about 48,000 | 45,014 with the 8 SRAMs, from the final DEF | 44,937 | whole-4 | met |
+| SLVT share of instances | at most 25% | 0.30% | 1.67% | whole-4 (checks) | met |
+| Outline, die area | 3:2, long side north; 26,600 to 27,650 um2 | 201.96 x 136.08 um, 27,482.7 um2 | same | whole-4 (goals) | met |
+| Utilization at the floorplan | 49 to 51% | 49.43% at floorplan, 52.48% final | 49.35%, 52.37% | whole-4 (checks) | met |
+| Signal layers, supply layers | M1 to M7; supply above | routing check passed, no router marker; supply on M9, M5 and M6 over the payload SRAMs | same | whole-4 | met |
+| Static IR drop per rail, the block's share | at most 1.0% per rail (locked) | 0.81% VDD, 0.74% VSS | 0.86%, 0.76% | whole-4 | met |
+| DRC | no rule beyond a stock block's | no judged marker | same | whole-4 | met |
+| LVS, equivalence, RTL match, gate simulation | pass | pass | pass | whole-4 | met |
+| Layer RC, estimate against extraction | within 5% per layer | 3.68% at most (M6), with via resistance; vias 0.00% | 2.93% (M7) | whole-4 (checks) | met |
+| Clock skew and insertion over registers | skew within 10% of the period | clk_core 30.2 ps, insertion 271.5 ps at SS; 26.2 and 23.7 ps at TT and FF | 29.6 ps, 261.7 ps | whole-4 (checks) | met |
+| SRAM clock lead | 30 to 130 ps at SS, TT, FF | 76.0 to 87.5, 56.7 to 63.6, 46.4 to 51.1 ps | 73.3 to 85.3, 54.0 to 62.0, 43.8 to 49.7 ps | whole-4 (checks) | met |
+| Scan chains | 16 chains shift | 16 of 16 | 16 of 16 | whole-4 (checks) | met |
+| Control outputs after reset, four states | none unknown | 0 | 0 | whole-4 (checks) | met |
+| Coverage of lines and branches | at least 90% | 99.1% and 98.3% | same | whole-4 | met |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | whole-4 | met |
+| Faults of the configuration | each fails its test | 4 of 4 | 2 of 2 (`stop-1`) | whole-4 | met |
+| Setup margin per stage | no escape, rule settled | 0 escapes at every stage, not settled: 151.8, 186.4, 124.1, 31.6 ps against 179, 187, 62, 42 | 0 escapes, settled | whole-4 (checks) | **missed** |
+| Cell area, power (goals) | at most 6,300 um2, 63.0 mW | 6,226.8 um2, 62.427 mW | 6,197.5 um2, 62.525 mW | whole-4 (goals) | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 14.4 minutes at `86d5fea` | 11 minutes | CI check | met |
 
 Release 1.1's ECO had targets of its own ("Commit unit: specification",
 section 13.3), against the frozen figures of `release-1.1`:
@@ -212,11 +245,29 @@ section 13.3), against the frozen figures of `release-1.1`:
 
 Timing figures rest on the SRAMs' typical-only views with a 10% derate, and
 power and IR drop on their abstract models, so both are estimates.
-[signoff/pending](signoff/pending) lists no open item. The release 1.1
-column gives the figures of `release-1.1`
-([runs/release-1.1.rst](runs/release-1.1.rst)).
+[signoff/pending](signoff/pending) lists no open item. The release 1.2
+column gives the figures of `whole-3`
+([runs/release-1.2.rst](runs/release-1.2.rst)).
 
 ## Known weaknesses
+
+- Release 1.3: the stage margin correlation fails on `whole-4`, because
+  the margin rule of specification 10.2 did not settle on the new netlist.
+  No endpoint that met its stage's margin failed after extraction, but the
+  rule's losses of synthesis, the clock tree and global routing (151.8,
+  124.1 and 31.6 ps) lie outside the tolerance of their margins (179, 62
+  and 42 ps). Check run `iter-1` took the margins that the rule gave and
+  did not settle either (117.2, 188.7, 38.2 and 34.9 ps), so release 1.3
+  keeps the margins of release 1.2 (runs/serialize-hold.rst, section 4.1).
+- Release 1.3: `make views` stops at the timing model step on the build
+  of `whole-4` (`views_model.tcl`, line 70, a query that found nothing),
+  after writing and reading back the LEF, SPEF, netlists and both SDCs.
+  Release 1.3 has no Liberty views, and the datasheet and integration
+  notes still give release 1.2's views.
+- Release 1.3: hold at FF is +7.8 ps, a scan hop with no hold buffer,
+  against the goal of +6 ps, so a parent that reads hold inside the block
+  6 ps worse keeps 1.8 ps. With the parent's straps at 40 um per net the
+  block drops 1.09% on VDD (`make ir-feed40` on `whole-4`).
 
 - An interrupt decided before a completion with `cp_restart` reaches the
   ports still flushes that entry, up to the redirect's own cycle, since the
@@ -292,7 +343,9 @@ column gives the figures of `release-1.1`
 - The router-marker repair of the ECO stages ran on the routed blocks of
   both releases and found no marker, so it has rerouted nets only for the
   two named by hand in release 1.0 (`ECO_REROUTE`).
-- One mutant survives (bit 6 of a payload copy's read tag stuck at 0). It
+- One mutant survived the draws up to release 1.2 (bit 6 of a payload
+  copy's read tag stuck at 0); `whole-4`'s draw, which follows the new
+  netlist, does not hold it, and it was not run again. It
   throws away one head-copy read in 64 and reads it again, which delays a
   recovery but never its payload; by analysis the worst case is a recovery
   of 6 cycles at a head that has just moved, at the interface's bound.
