@@ -230,7 +230,7 @@ beside it. The targets of release 1.2 stand in its own section above.
 | Faults of the configuration | each fails its test | 4 of 4 | 2 of 2 (`stop-1`) | whole-4 | met |
 | Setup margin per stage | no escape, rule settled | 0 escapes at every stage, not settled: 151.8, 186.4, 124.1, 31.6 ps against 179, 187, 62, 42 | 0 escapes, settled | whole-4 (checks) | **missed** |
 | Cell area, power (goals) | at most 6,300 um2, 63.0 mW | 6,226.8 um2, 62.427 mW | 6,197.5 um2, 62.525 mW | whole-4 (goals) | met |
-| CI time, `.ci/run` on a clean clone | under 20 minutes | 14.4 minutes at `86d5fea` | 11 minutes | CI check | met |
+| CI time, `.ci/run` on a clean clone | under 20 minutes | 12.5 minutes at `59c4bdd` | 11 minutes | CI check | met |
 
 Release 1.1's ECO had targets of its own ("Commit unit: specification",
 section 13.3), against the frozen figures of `release-1.1`:
